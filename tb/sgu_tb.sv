@@ -1441,6 +1441,48 @@ module sgu_tb;
     wait_quiet(600, "after a test_iso pulse in test mode");
     power_off();
 
+    // The sequencer runs on in test mode, so a power-down can pass its drain wait while test_iso
+    // holds the tile clocks. The tiles then resume with an idle flag from before the stop and a
+    // word at each stage in turn, kept in the unit by rcv_ready low, and the clamps must wait
+    // for it. A slow regulator keeps the rail up through the stop.
+    for (int position = 1; position <= 6; position++) begin
+      start_case($sformatf("test mode, power-down while test_iso stops the tiles %0d cycles after a word was sent", position));
+      power_on();
+      set_ready(0);
+      @(posedge clk);
+      #(clk_phase());
+      for (int tile = 0; tile < tile_count; tile++) begin
+        traffic_kind[tile] = TRAFFIC_SINGLE;
+        inject_percent[tile] = 100;
+        budget[tile] = 1;
+      end
+
+      // stop with the word at its stage
+      @(posedge clk);
+      repeat (position) @(posedge clk);
+      #0.02;
+      regulator.fall_ns = 500.0;
+      test_mode = 1'b1;
+      test_iso = 1'b1;
+      if (outstanding != tile_count) fail($sformatf("bench: %0d words sent before the stop, expected %0d", outstanding, tile_count));
+
+      // power-down reaches DOWN_DRAIN
+      reg_write(ADDRESS_POWER, 32'd0);
+      clk_cycles(16);
+      wait_status(STATE_MASK, 32'd2, 1000.0, "power-down with the tiles stopped");
+
+      // resume, then let the cluster take the words
+      @(posedge clk);
+      #0.02;
+      test_iso = 1'b0;
+      clk_cycles(4);
+      test_mode = 1'b0;
+      regulator.fall_ns = 30.0;
+      clk_cycles(30);
+      set_ready(100);
+      settle_off(1'b0);
+    end
+
     start_case("test mode, vreg_en and clamps follow test_iso");
     wait (regulator.rail === 1'b0);
     test_iso = 1'b1;
