@@ -86,8 +86,9 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
   -digits 1 > $report_dir/5_cts_tree.paths
 
 # timing repair
-# Hold is repaired at both corners with 5 ps of margin over the SDC's hold
-# uncertainty, since hold inside a tile reads a few ps worse in flat timing.
+# Hold is repaired at both corners with 10 ps of margin over the SDC's hold
+# uncertainty, since hold inside a tile reads a few ps worse in flat timing,
+# and 5 ps left one link 0.07 ps short at sign-off (run 004).
 # The tree leaves the gated queue entries about 100 ps after the ungated
 # Omega registers, so about 1,000 endpoints at SS and 1,900 at FF miss hold
 # before repair, besides the input-port registers.
@@ -95,7 +96,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

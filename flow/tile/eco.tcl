@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {

@@ -39,7 +39,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # extracted wires came out up to 30 ps above the global-route estimate.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
