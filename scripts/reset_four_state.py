@@ -48,35 +48,38 @@ def cell_models(out):
 
 
 def top_wrapper(netlist, out):
-    # the top netlist has one port per bit (snd_valid[0] and so on). the copy renames its
-    # module, and a wrapper puts the buses together again for the testbench.
+    # the testbench reaches the netlist's nets under u_netlist, so the copy renames its module
+    # and a wrapper of the RTL's name instantiates it. bus ports pass through whole, and a
+    # netlist with one port per bit (snd_valid[0] and so on) has its buses put together again.
     text = netlist.read_text()
-    header = re.search(r"^module sgu_top\(", text, re.M)
+    header = re.search(r"^module sgu_top\s*\(", text, re.M)
     if not header:
         fail(f"no module sgu_top in {netlist}")
     copy = out / "sgu_top_netlist.v"
     copy.write_text(text[:header.start()] + "module sgu_top_netlist(" + text[header.end():])
 
     body = text[header.end():text.index("endmodule", header.end())]
-    widths = {}
+    ranges = {}
     directions = {}
     connections = []
-    for direction, name in re.findall(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?(\\?\S+)\s*;", body, re.M):
+    for direction, bounds, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+:\d+)\]\s+)?(\\?\S+)\s*;",
+                                           body, re.M):
         match = re.fullmatch(r"\\(\w+)\[(\d+)\]", name)
         if match:
             base, bit = match.group(1), int(match.group(2))
-            widths[base] = max(widths.get(base, 0), bit + 1)
+            ranges[base] = (max(ranges.get(base, (0, 0))[0], bit), 0)
             connections.append(f"    .{name} ({base}[{bit}])")
         else:
-            widths.setdefault(name, 1)
+            base = name
+            ranges[base] = tuple(int(value) for value in bounds.split(":")) if bounds else None
             connections.append(f"    .{name}({name})")
-        directions[match.group(1) if match else name] = direction
+        directions[base] = direction
     if not connections:
         fail(f"no ports found in {netlist}")
 
     ports = []
-    for base, width in widths.items():
-        vector = f"[{width - 1}:0] " if width > 1 else ""
+    for base, bounds in ranges.items():
+        vector = f"[{bounds[0]}:{bounds[1]}] " if bounds else ""
         ports.append(f"  {directions[base]} wire {vector}{base}")
     wrapper = out / "sgu_top_wrapper.v"
     wrapper.write_text(
@@ -86,13 +89,26 @@ def top_wrapper(netlist, out):
     return [copy, wrapper]
 
 
+def physical_models(netlists, out):
+    # taps, fillers and decaps of a placed netlist have no function, so they get empty modules
+    cells = set()
+    for netlist in netlists:
+        cells.update(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", netlist.read_text(), re.M))
+    if not cells:
+        return []
+    path = out / "physical_cells.v"
+    path.write_text("".join(f"module {cell};\nendmodule\n" for cell in sorted(cells)))
+    return [path]
+
+
 def sources(level, view, args, out, models, rtl_source):
     if view == "rtl":
         return [models[0]] + rtl_files(level, rtl_source)
-    tile = require(args.tile_netlist)
+    netlists = [require(args.tile_netlist)]
     if level == "sgu_tile":
-        return models + [tile]
-    return models + [tile] + top_wrapper(require(args.top_netlist), out)
+        return models + physical_models(netlists, out) + netlists
+    netlists.append(require(args.top_netlist))
+    return models + physical_models(netlists, out) + [netlists[0]] + top_wrapper(netlists[1], out)
 
 
 def run(level, view, args, models, rtl_source, tag):

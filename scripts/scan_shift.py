@@ -286,8 +286,9 @@ def prepare_models(out, netlists):
 
 
 def top_wrapper(module, path, out):
-    # the top netlist has one port per bit (snd_valid[0] and so on). the copy renames its
-    # module, and a wrapper puts the buses together again for the benches.
+    # the benches reach the netlist's nets under u_netlist, so the copy renames its module and
+    # a wrapper of the RTL's name instantiates it. bus ports pass through whole, and a netlist
+    # with one port per bit (snd_valid[0] and so on) has its buses put together again.
     text = path.read_text()
     header = re.search(r"^module sgu_top\s*\(", text, re.M)
     if not header:
@@ -295,22 +296,25 @@ def top_wrapper(module, path, out):
     copy = out / "sgu_top_netlist.v"
     copy.write_text(text[:header.start()] + "module sgu_top_netlist(" + text[header.end():])
 
-    widths = {}
+    ranges = {}
     directions = {}
     connections = []
     for port in module.ports:
+        if port not in module.direction:
+            raise CheckError(f"{path}: port {port} of sgu_top has no direction")
         match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
         if match:
             base, bit = match.group(1), int(match.group(2))
-            widths[base] = max(widths.get(base, 0), bit + 1)
+            ranges[base] = (max(ranges.get(base, (0, 0))[0], bit), 0)
             connections.append(f"    .\\{port} ({base}[{bit}])")
         else:
-            widths.setdefault(port, 1)
+            base = port
+            ranges[base] = module.ranges.get(port)
             connections.append(f"    .{port}({port})")
-        directions[match.group(1) if match else port] = module.direction[port]
+        directions[base] = module.direction[port]
     ports = []
-    for base, width in widths.items():
-        vector = f"[{width - 1}:0] " if width > 1 else ""
+    for base, bounds in ranges.items():
+        vector = f"[{bounds[0]}:{bounds[1]}] " if bounds else ""
         ports.append(f"  {directions[base]} wire {vector}{base}")
     wrapper = out / "sgu_top_wrapper.v"
     wrapper.write_text(

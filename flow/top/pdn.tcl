@@ -42,7 +42,10 @@ while {[gets $straps line] >= 0} {
 close $straps
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The via stacks from the followpins to M7 hold V6 arrays. At the default
+# pitch of 66 nm their cuts broke the deck's V6 spacing (V6.S.1-2-3, 24,074
+# markers in run 005); the 78 nm pitch that the tile grids use raised none.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -51,7 +51,7 @@ opt_clean -purge
 # ties and buffers
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Band cells take names from their nets before flattening, so that every cell
