@@ -114,6 +114,57 @@ dict for {name count} $stitched {
   }
 }
 
+# chain ends
+# scan_out is also a functional output, which must be known once its domain
+# has been reset. Each chain therefore ends on a flop with a reset, the one
+# nearest its end by location, taken from whichever chain of its clock holds
+# it. Ending on a slice register (clk) or a message register (reg_clk), which
+# hold unknowns until the first traffic, left scan_out unknown after reset.
+set reset_flops {
+  clk {^(u_power_seq\.|u_cdc\.(ready_count|core_ready|rule_hold|power_request)|status_|sequencer_)}
+  reg_clk {^(u_regs\.(ack_q|access_state)|u_cdc\.request_reg)}
+}
+proc flop_distance {a b} {
+  return [expr {abs([x_of $a] - [x_of $b]) + abs([y_of $a] - [y_of $b])}]
+}
+set ends {}
+foreach {chain clock members} $chains {
+  set last [lindex $members end]
+  if {[regexp [dict get $reset_flops $clock] [$last getName]]} {
+    lappend ends $last
+    continue
+  }
+  set best ""
+  foreach {other other_clock other_members} $chains {
+    if {$other_clock ne $clock} {
+      continue
+    }
+    foreach inst $other_members {
+      if {[regexp [dict get $reset_flops $clock] [$inst getName]] && $inst ni $ends
+          && ($best eq "" || [flop_distance $inst $last] < [flop_distance $best $last])} {
+        set best $inst
+        set best_chain $other
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no flop with a reset is left to end chain $chain"
+  }
+  set updated {}
+  foreach {other other_clock other_members} $chains {
+    set index [lsearch -exact $other_members $best]
+    if {$other == $best_chain} {
+      set other_members [lreplace $other_members $index $index]
+    }
+    if {$other == $chain} {
+      lappend other_members $best
+    }
+    lappend updated $other $other_clock $other_members
+  }
+  set chains $updated
+  lappend ends $best
+}
+
 # stitching
 # scan_in and scan_out of each chain are joined by a buffer pair in the
 # netlist. The link between them is cut, the in-buffer then feeds the first
@@ -127,8 +178,7 @@ foreach {chain clock members} $chains {
   if {[string match *sync_stage1_reg [$last getName]]} {
     set members [lreplace $members end-1 end $last [lindex $members end-1]]
   }
-
-  set out_net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_buffer {}
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
