@@ -2,11 +2,14 @@ source flow/common.tcl
 source flow/corners.tcl
 read_corners {SS FF}
 read_db $tile_dir/6_route.odb
+restrict_cells
 set_tile_rc
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 unset_case_analysis [get_ports scan_en]
-read_spef $tile_dir/6_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $tile_dir/6_route.spef
+}
 set report_dir $tile_dir/reports
 set block [ord::get_db_block]
 
@@ -20,20 +23,27 @@ report_slack $channel "routed"
 
 # slew and hold repair on extracted wires
 # Extraction moves slews and clock arrivals by a few ps against the
-# global-route estimate, which leaves short paths under hold. Buffers are added with every
-# existing cell locked, so only the new ones are legalized. An incremental
-# global route of the touched nets found no guides to restore, so every
-# signal wire is removed and the design is routed again from its new guides.
+# global-route estimate, which leaves short paths under hold. Cells that
+# repair neither adds nor resizes are locked around legalization, so only the
+# new and resized ones move. An incremental global route of the touched nets
+# found no guides to restore, so every signal wire is removed and the design
+# is routed again from its new guides. Routed again, a net of 76 loads came
+# out 18% slower at sign-off, above the 320 ps limit, so slew is repaired
+# here with 20% of margin.
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {
@@ -76,7 +86,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $tile_dir/6_final.spef
 # The reports read the written SPEF back, since the session's own extraction
 # left both corners timed without wire delay.
-read_spef $tile_dir/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $tile_dir/6_final.spef
+}
 report_slack $channel "after hold repair"
 puts $channel "router violations: $violations"
 puts $channel "instances: [llength [$block getInsts]]"
