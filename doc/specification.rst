@@ -168,11 +168,15 @@ earlier than the top's registers by the tile's own insertion delay, so that the 
 and the tile's port registers see one clock. Every register bank with an enable is gated
 through ``sgu_clock_gate``, whose test enable is ``scan_en``.
 
-The tiles' ICGs hang on a spine of their own, one buffer beside each ICG, from the ``clk``
-port west and east. The top's own tree is delayed at its root until no tile is late, and each
-tile that is then early gets delay buffers ahead of its ICG, so that its registers see the clock
-at the mean arrival of the top's registers, against which the port budgets of both levels
-count. The register that drives a tile's ICG enable stays on the top's tree, because its input
+The tiles' ICGs (ICGx4, for a sharp edge at the tile's clock pin) hang on a spine of their own,
+one buffer beside each ICG, from the ``clk`` port west and east. The builder's tree for the
+top's own registers is balanced afterwards by delay buffers ahead of each early branch, as high
+in the tree as the registers below it allow, first on the placement estimate and again on the
+global routes. The top's tree is then delayed at its root until no tile is late, and each tile
+that is early gets delay buffers ahead of its ICG, so that its registers see the clock 25 ps
+after the mean arrival of the top's registers. The tiles' input budget for the cluster ports
+leaves the top about 35 ps less than the tile's own, and the 25 ps return most of it to
+``snd_valid``. The register that drives a tile's ICG enable stays on the top's tree, because its input
 crosses the strip. The ICG then runs about one tile insertion delay (300 ps at SS) before that
 register, and the gating check loses that much of the period.
 

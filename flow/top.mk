@@ -15,8 +15,9 @@ TOP_TILE_LIB := $(TOP_TILE_VIEWS)/sgu_tile_SS.lib
 export TOP_DIR TOP_THREADS TOP_TILE_VIEWS TOP_RTL
 
 # The tile's views are hashed into a stage's inputs but are no prerequisite,
-# so that a top target never starts the tile's own flow.
-top_tile_hash = $(shell sha256sum $(1) 2>/dev/null || echo "missing $(1)")
+# so that a top target never starts the tile's own flow. Only their content
+# is hashed, so views read from another folder rerun nothing.
+top_tile_hash = $(shell for view in $(1); do if [ -f $$view ]; then sha256sum < $$view; else echo "missing $$view"; fi; done)
 
 TOP_COMMON := flow/top/setup.tcl $(addprefix $(LIB_DIR)/,$(LIB_FILES))
 TOP_LOG = $(TOP_DIR)/logs
@@ -87,13 +88,13 @@ $(TOP_DIR)/5_scan.inputs: $(TOP_DIR)/4_place.odb flow/top/scan.tcl flow/top/cros
 $(TOP_DIR)/5_scan.odb: $(TOP_DIR)/5_scan.inputs
 	$(TOP_OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP_LOG)/5_scan.log; exit $${PIPESTATUS[0]}
 
-$(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/5_scan.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
+$(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/5_scan.odb flow/top/cts.tcl flow/top/balance.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
 	$(call stamp,$(call top_tile_hash,$(TOP_TILE_LIBS)))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.inputs
 	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_LOG)/5_cts.log; exit $${PIPESTATUS[0]}
 
-$(TOP_DIR)/6_groute.inputs: $(TOP_DIR)/5_cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
+$(TOP_DIR)/6_groute.inputs: $(TOP_DIR)/5_cts.odb flow/top/route.tcl flow/top/balance.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
 	$(call stamp,$(call top_tile_hash,$(TOP_TILE_LIBS)))
 
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.inputs
@@ -105,11 +106,13 @@ $(TOP_DIR)/6_route.inputs: $(TOP_DIR)/6_groute.odb flow/top/route_detail.tcl flo
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 	$(TOP_OPENROAD) flow/top/route_detail.tcl 2>&1 | tee $(TOP_LOG)/6_route.log; exit $${PIPESTATUS[0]}
 
-# hold repair on the extracted wires, then the nets that it touched routed again
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
+# hold repair in the shift mode, then slew, setup and hold in the functional mode,
+# on the extracted wires, and the design routed again
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_route.odb flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
 	$(call stamp,$(call top_tile_hash,$(TOP_TILE_LIBS)))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
+	$(TOP_OPENROAD) flow/top/shift_hold.tcl 2>&1 | tee $(TOP_LOG)/6_shift.log; exit $${PIPESTATUS[0]}
 	$(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_LOG)/6_final.log; exit $${PIPESTATUS[0]}
 
 # The tile's own GDS goes in by cell name, with its LEF for the DEF's reader.

@@ -2,14 +2,17 @@ source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/crossings.tcl
 read_corners {SS FF}
-read_db $top_dir/6_route.odb
+read_db $top_dir/6_shift.odb
+restrict_cells
 set_top_rc
 set ::clock_tree_built 1
 read_sdc constraints/sgu_top/func.sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en itself holds still in every mode, so only the paths that it selects are timed
 set_false_path -from [get_ports scan_en]
-read_spef $top_dir/6_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_dir/6_route.spef
+}
 set report_dir $top_dir/reports
 set block [ord::get_db_block]
 
@@ -21,33 +24,52 @@ proc report_slack {channel label} {
 set channel [open $report_dir/6_final.txt w]
 report_slack $channel "routed"
 
-# slew and hold repair on extracted wires
+# slew, setup and hold repair on extracted wires
 # Extraction moves slews and clock arrivals by a few ps against the
-# global-route estimate, which leaves short paths under hold. Buffers are added with every
-# existing cell locked, so only the new ones are legalized. An incremental
-# global route of the touched nets found no guides to restore, so every
-# signal wire is removed and the design is routed again from its new guides.
+# global-route estimate, which leaves short paths under hold. Cells that
+# repair neither adds nor resizes are locked around legalization, so only the
+# new and resized ones move. An incremental global route of the touched nets
+# found no guides to restore, so every signal wire is removed and the design
+# is routed again from its new guides.
 remove_fillers
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts $channel "nets without wires after the shift-mode hold repair: $unrouted"
 set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 detailed_placement
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
     incr added
   } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-puts $channel "buffers added: $added"
-if {$added} {
+set removed [expr {[dict size $existing] - ([llength [$block getInsts]] - $added)}]
+puts $channel "cells added: $added, resized: $resized, removed: $removed"
+set changed [expr {$added + $resized + $removed + $unrouted}]
+if {$changed} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -68,7 +90,7 @@ filler_placement $fillers
 connect_supplies
 check_placement -verbose
 set violations 0
-if {$added} {
+if {$changed} {
   detailed_route -output_drc $report_dir/6_final_drc.rpt -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
     error "the hold repair's detailed route left unrouted nets"
@@ -85,7 +107,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_dir/6_final.spef
 # The reports read the written SPEF back, since the session's own extraction
 # left both corners timed without wire delay.
-read_spef $top_dir/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_dir/6_final.spef
+}
 report_slack $channel "after hold repair"
 puts $channel "router violations: $violations"
 puts $channel "instances: [llength [$block getInsts]]"

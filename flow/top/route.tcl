@@ -1,6 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/crossings.tcl
+source flow/top/balance.tcl
 read_corners {SS FF}
 read_db $top_dir/5_cts.odb
 restrict_cells
@@ -33,12 +34,38 @@ report_slack $channel "after global route"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/6_groute_before.paths
 
+# balance on routed parasitics
+# The routed clock wires move arrivals by tens of ps against the placement
+# estimate that the tree was balanced on, so early branches and tiles are
+# padded again.
+set balance_channel [open $report_dir/6_groute_balance.txt w]
+# insert_buffer legalizes through the detailed placer, which crashes (SIGFPE)
+# unless it has run once in the session.
+detailed_placement
+global_route -start_incremental
+balance_clock clk clk 2 $balance_channel {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+pad_tiles [tile_insertion] $::tile_clock_offset $balance_channel 2 {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+close $balance_channel
+
 # repair on routed parasitics
 # Slew is repaired with margin, since the fast corner's slews on the
 # extracted wires came out up to 30 ps above the global-route estimate.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 50
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -40,7 +40,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_dir/6_route.spef
 # The reports read the written SPEF back, since the session's own extraction
 # left both corners timed without wire delay.
-read_spef $top_dir/6_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_dir/6_route.spef
+}
 set channel [open $report_dir/6_route.txt w]
 puts $channel "router violations: $violations"
 puts $channel [format "setup worst slack %.1f ps, total negative slack %.1f ps; hold worst slack %.1f ps (SS and FF)" \
