@@ -27,4 +27,7 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 005   top, detailed route           f0f18d6     -104.2   -7,904   -47.2   0          1       4,806 cells
 005   top, routed and ECO           f0f18d6     -137.9   -3,917   -35.5   0          0       4,806 cells
 005   top, sign-off                 f0f18d6     -137.9   -3,874   -124.5  0          24,074  4,806 cells
+006   tile, global route            2a03728     +5.7     0        +10.0   0          n/a     4,996 cells
+006   tile, routed and ECO          2a03728     +7.3     0        +6.0    0          0       4,996 cells
+006   tile, sign-off                2a03728     +3.3     0        +6.0    0          0       4,996 cells
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============
