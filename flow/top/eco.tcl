@@ -1,6 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/crossings.tcl
+source flow/top/balance.tcl
 read_corners {SS FF}
 read_db $top_dir/6_shift.odb
 restrict_cells
@@ -43,6 +44,16 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
+
+# clock balance on the extracted wires
+# The detailed routes move the clock arrivals again against the global
+# routes that the tree was last balanced on. One pass pads the early branches
+# and tiles, on the extracted wires of the routes that are about to go.
+set balance_channel [open $report_dir/6_final_balance.txt w]
+detailed_placement
+balance_clock clk clk 1 $balance_channel {}
+pad_tiles [tile_insertion] $::tile_clock_offset $balance_channel 1 {}
+close $balance_channel
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
