@@ -108,7 +108,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 
 # hold repair in the shift mode, then slew, setup and hold in the functional mode,
 # on the extracted wires, and the design routed again
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_route.odb flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_route.odb flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/reroute.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
 	$(call stamp,$(call top_tile_hash,$(TOP_TILE_LIBS)))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs

@@ -24,6 +24,7 @@ PAD = 16.0
 STRAPS_PER_PAD = 5
 STRAP_PITCH = 3.2
 FEED_STEP = 2.0
+STRAP_WIDTH = 1.6
 
 
 def bumps(die_width, die_height):
@@ -49,9 +50,17 @@ def straps(x):
     return [x + STRAP_PITCH * (index - (STRAPS_PER_PAD - 1) / 2) for index in range(STRAPS_PER_PAD)]
 
 
+# pdngen draws each strap from 1.6 um west of its listed position up to it,
+# and keeps only every second one of a pad, since 1.6 um between two M9
+# straps of 1.6 um is below the layer's spacing for wide metal. The feed
+# points lie on the middle of the straps that it draws.
+def drawn_straps(x):
+    return [strap - STRAP_WIDTH / 2 for strap in straps(x)[::2]]
+
+
 def feed_points(x, y):
     count = int(PAD / FEED_STEP) + 1
-    return [(strap, y - PAD / 2 + FEED_STEP * step) for strap in straps(x) for step in range(count)]
+    return [(strap, y - PAD / 2 + FEED_STEP * step) for strap in drawn_straps(x) for step in range(count)]
 
 
 def main():

@@ -1,7 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/crossings.tcl
-source flow/top/balance.tcl
+source flow/top/reroute.tcl
 read_corners {SS FF}
 read_db $top_dir/6_shift.odb
 restrict_cells
@@ -26,12 +26,13 @@ set channel [open $report_dir/6_final.txt w]
 report_slack $channel "routed"
 
 # slew, setup and hold repair on extracted wires
-# Extraction moves slews and clock arrivals by a few ps against the
-# global-route estimate, which leaves short paths under hold. Cells that
-# repair neither adds nor resizes are locked around legalization, so only the
-# new and resized ones move. An incremental global route of the touched nets
-# found no guides to restore, so every signal wire is removed and the design
-# is routed again from its new guides.
+# Extraction moves slews and clock arrivals against the global-route
+# estimate, which leaves short paths under hold and the strip's long nets
+# slower. Only the nets whose pins the repair changes are routed again. In
+# run 005 and this flow's first ECO every wire was removed and routed again,
+# which moved the clock arrivals by up to 120 ps and lost 75 ps of setup on
+# the strip crossings. Cells that repair neither adds nor resizes are locked
+# around legalization, so only the new and resized ones move.
 remove_fillers
 set unrouted 0
 foreach net [$block getNets] {
@@ -39,24 +40,63 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts $channel "nets without wires after the shift-mode hold repair: $unrouted"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50
+
+set signatures [net_signatures]
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-
-# clock balance on the extracted wires
-# The detailed routes move the clock arrivals again against the global
-# routes that the tree was last balanced on. One pass pads the early branches
-# and tiles, on the extracted wires of the routes that are about to go.
-set balance_channel [open $report_dir/6_final_balance.txt w]
+global_route -start_incremental
 detailed_placement
-balance_clock clk clk 1 $balance_channel {}
-pad_tiles [tile_insertion] $::tile_clock_offset $balance_channel 1 {}
-close $balance_channel
+
+# long clock leaves
+# The tree builder joined three west-end registers and five of band 2 on one
+# leaf 200 um long (390 ps of slew against 320). A register more than 80 um
+# from its leaf buffer moves to the nearest leaf of the same tree.
+set far [ord::microns_to_dbu 80]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+set moved_sinks 0
+dict for {tree buffers} $leaves {
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y) <= $far} {
+        continue
+      }
+      set nearest ""
+      foreach other $buffers {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other ne $buffer && ($nearest eq "" || $distance < $nearest_distance)} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne "" && $nearest_distance < $far} {
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved_sinks
+      }
+    }
+  }
+}
+puts $channel "clock sinks moved to a nearer leaf: $moved_sinks"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
+check_crossings
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
@@ -79,16 +119,27 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $existing] - ([llength [$block getInsts]] - $added)}]
 puts $channel "cells added: $added, resized: $resized, removed: $removed"
-set changed [expr {$added + $resized + $removed + $unrouted}]
-if {$changed} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+global_route -end_incremental
+
+# touched nets
+set touched [unroute_changed $signatures]
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend changed_insts [$iterm getInst]
     }
   }
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 50 -verbose
 }
+set neighbours [unroute_neighbours [lsort -unique $changed_insts]]
+puts $channel "nets routed again: $touched changed, $neighbours beside changed cells, $unrouted from the shift-mode repair"
+set changed [expr {$touched + $unrouted}]
 
 # fill and route
 set fillers {}

@@ -1,6 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/crossings.tcl
+source flow/top/reroute.tcl
 read_corners {SS FF}
 read_db $top_dir/6_route.odb
 restrict_cells
@@ -25,9 +26,10 @@ puts $channel [format "shift mode on the routed wires: setup worst slack %.1f ps
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 > $report_dir/6_shift_before.hold
 
 # hold repair
-# Only the new buffers move. The routes are left as they are, and the ECO
-# stage after this one routes the design again.
+# Only the new buffers move. The wires of the nets that changed are removed,
+# and the ECO stage after this one routes them again.
 remove_fillers
+set signatures [net_signatures]
 set existing [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -35,6 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+check_crossings
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -42,11 +45,11 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-puts $channel "buffers added: [expr {[llength [$block getInsts]] - $existing}]"
+set touched [unroute_changed $signatures]
+puts $channel "buffers added: [expr {[llength [$block getInsts]] - $existing}], nets left for the ECO to route: $touched"
 puts $channel [format "after repair: setup worst slack %.1f ps, hold worst slack %.1f ps (new nets without wire parasitics)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $channel
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 > $report_dir/6_shift.hold
 
-check_crossings
 write_db $top_dir/6_shift.odb
