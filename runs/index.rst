@@ -30,4 +30,9 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 006   tile, global route            2a03728     +5.7     0        +10.0   0          n/a     4,996 cells
 006   tile, routed and ECO          2a03728     +7.3     0        +6.0    0          0       4,996 cells
 006   tile, sign-off                2a03728     +3.3     0        +6.0    0          0       4,996 cells
+007   top, clock tree               a9a83a1     +0.2     0        -15.1   n/a        n/a     4,704 cells
+007   top, global route             a9a83a1     -35.6    -613     +9.3    0          n/a     4,704 cells
+007   top, detailed route           a9a83a1     -35.9    -182     -46.7   0          0       4,704 cells
+007   top, routed and ECO           cbf13e4     -64.4    -323     -22.2   0          0       4,704 cells
+007   top, sign-off                 6f32131     -64.4    -323     -58.6   0          0       4,704 cells
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============

@@ -10,10 +10,9 @@ isolation clamps and a registered output slice per tile. The target is ASAP7 at 
 
 ![Routed tile: lane columns of queue registers, Omega network in dark grey, arbiter in red, hold and repair buffers in light grey](runs/img/sgu_tile_final.png)
 
-The design is not signed off. Both levels have been routed to GDS and run through `signoff
-run` in full once. The tile ends `SIGNOFF OPEN` (25 checks passed, hold and IR drop open) and
-the top `SIGNOFF FAIL` (21 checks passed; gatesim, power, ir, drc, slack, clocks and
-electrical failed). Every miss is listed in `signoff/pending` with its figure (see Status).
+The tile is signed off (`SIGNOFF PASS`, run 006). The top is not: its second full sign-off
+(run 007) ends `SIGNOFF FAIL` on setup, hold, port skew, clock slew and slew, each listed in
+`signoff/pending` with its figure (see Status).
 
 ## RTL freeze
 
@@ -30,65 +29,63 @@ A later RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Each row names its source: a run record in `runs/` (which names its commit), or a testbench
-run. Sign-off figures are from the recorded runs in `runs/signoff.csv`: the tile's of run 004
-(commit `c7fe0d1`) and the top's of run 005 (commit `f0f18d6`).
+run. Sign-off figures are from the recorded runs in `runs/signoff.csv`: the tile's of run 006
+(commit `2a03728`) and the top's of run 007 (commits `a9a83a1` to `6f32131`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 0.909 ns at SS, 27 ps uncertainty, 5% OCV | setup +14.4 ps after routing | runs/004 |
-| Core clock, top | 0.909 ns at SS | setup -137.9 ps at SS (156 endpoints), -104.2 ps before the post-route ECO | runs/005 |
-| Hold, every mode, SS to FF | no violation | tile -0.074 ps at FF (1 endpoint); top -14.0 ps at FF (functional), -124.5 ps removal from `rst_n` in the shift modes | runs/004, runs/005 |
+| Core clock, tile | 0.909 ns at SS, 27 ps uncertainty, 5% OCV | setup +3.3 ps | runs/006 |
+| Core clock, top | 0.909 ns at SS | setup -64.4 ps at SS (11 endpoints, rule registers into bands 6 and 7) | runs/007 |
+| Hold, every mode, SS to FF | no violation | tile +6.0 ps; top -21.4 ps at FF (functional, `snd_valid` into tile 0), -58.6 ps removal from `rst_n` in the shift modes | runs/006, runs/007 |
+| Port skew | within 45 ps of the mean | tile 25.5 ps; top 65.5 ps | runs/006, runs/007 |
 | Conflict-free throughput | 8 words per cycle per tile | 8.000 | `sgu_tb`, test=conflict_free |
 | Latency without contention | at most 9 cycles | 7 | `sgu_tb`, test=latency |
-| Tile size | about 25,000 placed instances | 29,154 placed (21,216 logic cells, 4,916 hold buffers) | runs/004 |
-| Top size | about 15,000 of its own | 40,140 placed, about 14,500 of them hold buffers | runs/005 |
-| SLVT share | at most 35% of instances | 0.00% of 273,372 over both levels (1 SLVT cell) | `make check-vt-share`, runs/005 |
-| Static IR drop, tile share | 0.3% | VDD 0.58%, VSS 0.34% at ideal pins | runs/004 |
-| Static IR drop, top share | 2.1% of 0.7 V per supply | not run by sign-off (see Status); 1.74%, 1.94%, 1.00% estimated after placement | runs/002 |
-| Unclamped VDD_SG to VDD crossings | 0 | 0 of 2,480 tile outputs | `make check-crossings`, runs/005 |
-| Power-cycle simulation on the final netlist | passes | fails: `scan_out[35]` unknown on 61 samples of the first off window (the `reg_clk` chain ends on a flop without reset); every other output known, workload of 1,120 full-rate cycles and 75,608 words correct | `make check-power-cycle`, runs/005 |
-| Scan shift through every chain | passes | passes: 4 tile chains of 1,854 flops, 36 top chains in `shift` and the 4 top chains in `shift_off`, 0 findings | `make check-scan-shift`, runs/005 |
-| Flat timing, every mode, SS and FF | no violation | fails: setup -137.9 ps at SS, hold -20.1 ps at FF, shift hold -62.5 ps | runs/005 |
-| DRC, LVS, routing | clean | tile clean; top 24,074 V6 spacing markers in the grid's via arrays; LVS and routing clean | runs/004, runs/005 |
+| Tile size | about 25,000 placed instances | 31,752 (21,216 logic cells, about 8,000 hold buffers) | runs/006 |
+| Top size | about 15,000 of its own | 39,158, about 13,000 of them hold buffers | runs/007 |
+| SLVT share | at most 35% of instances | 0.00% | `make check-vt-share`, runs/007 |
+| Static IR drop, tile share | 0.3% | VDD 0.28%, VSS 0.25% | runs/006 |
+| Static IR drop, top | 2.1% of 0.7 V per supply | VDD 1.07%, VDD_SG 1.05%, VSS 1.59% | runs/007 |
+| Unclamped VDD_SG to VDD crossings | 0 | 0 of 2,480 tile outputs | `make check-crossings`, runs/007 |
+| Power-cycle simulation on the final netlist | passes | passes | `make check-power-cycle`, runs/007 |
+| Scan shift through every chain | passes | passes: 4 tile chains, 36 top chains in `shift` and 4 in `shift_off`, 0 findings | `make check-scan-shift`, runs/007 |
+| Flat timing, every mode, SS and FF | no violation | fails: setup -64.4 ps at SS, hold -15.2 ps at FF, shift hold -22.2 ps | runs/007 |
+| DRC, LVS, routing | clean | tile clean; top DRC, LVS and routing clean (the deck's stock-block rules aside) | runs/006, runs/007 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| Mutants | 26 of 30 and 14 of 20 in control | top 30 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | `make ci` |
-| Sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF OPEN`, top `SIGNOFF FAIL` | runs/004, runs/005 |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | `make ci`, runs/006 |
+| Sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS`; top `SIGNOFF FAIL` | runs/006, runs/007 |
 
 ## Status
 
-Closed: specification (`doc/`), reference model and vectors, RTL of both levels (frozen), the
-testbench with twelve runs and full coverage, constraints of every mode, the UPF, the flow to
+Closed: the tile, signed off in full (run 006). Also the specification (`doc/`), reference
+model and vectors, RTL of both levels (frozen), the testbench with twelve runs and full coverage, constraints of every mode, the UPF, the flow to
 GDS for both levels (`flow/`, `make tile-gds`, `make top-gds`), and the project's own checks
 (`scripts/`, `mk/`): four-state reset, scan shift, power cycle, flat timing, unclamped
 crossings, VT share, clock across levels and the floorplan targets. Each has been seen to fail,
 on a fault target or, for the clock check across levels, on the routed design itself. The
-checks themselves are closed; several of their results are open below.
+checks themselves are closed; flat timing and the clock check across levels fail below.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Tile: one hold endpoint at FF (-0.074 ps) and the static drop (VDD 0.58%, VSS 0.34%
-  against 0.3%), which needs a denser M6 grid and the tile placed again.
-- Top: setup on the controls that cross the strip (-137.9 ps), hold at FF (-14.0 ps) and from
-  the resets in the shift modes, port skew of the output slices (up to 134 ps against 45 ps),
-  clock slew on one gated branch of `u_cdc` (327 ps), slew on the `drain` nets after the ECO,
-  and 24,074 V6 spacing markers in the grid's via arrays (a wider `-cut_pitch` in
-  `flow/top/pdn.tcl`). Each needs another pass through the top's flow.
-- Own checks: flat timing fails with the figures above, the clock check across levels fails
-  at SS, where the tiles of bands 2 and 3 run 58 and 77 ps after their output slices, and the
-  power-cycle simulation sees `scan_out[35]` unknown while the tiles are first off, since the
-  top's `reg_clk` chain ends on a flop without reset.
-- `gatesim`, `power` and `ir` of the top could not run, because the top's synthesis splits
-  its ports into bits and the testbench cannot bind to that netlist. The fix (no
-  `splitnets -ports` in `flow/top/synth.tcl`) needs the top laid out again.
-- Known weaknesses: the top's placed count (40,140) is well over its estimate of 15,000, most
-  of it hold buffers; the tile's utilization reached 63.9%; the flow's own hold margin of 5 ps
-  left the tile 0.074 ps short at sign-off; the top's ECO stage routes every net again; and the ECO stages do not apply the flow's cell
-  restrictions (one SLVT delay cell in the top).
-- `make signoff` (both levels to GDS, both sign-off runs, then every own check) exists but was
-  not run end to end from a clean checkout in this pass; its steps were run one by one on the
-  databases of runs 004 and 005.
-- Two tile mutants survive with no test yet (`|beat_valid` stuck at 0 in `idle`,
-  `u_omega.occupied` stuck at 0).
+- Top setup (-64.4 ps): the rule registers of the west end launch from a late gated branch of
+  `u_cdc` and cross 900 um of strip to bands 6 and 7.
+- Top hold at FF (-21.4 ps) on `snd_valid` into the tiles. The tiles' branch of the clock
+  shares only the `clk` port with the top's tree, so the derates take both insertion delays
+  from the window, which was 2 to 21 ps wide per tile at global route.
+- Removal (-58.6 ps) and hold (-29.2 ps) from `rst_n` in the shift modes, left after the
+  shift-mode hold repair on the routed wires and the ECO.
+- Port skew (65.5 ps against 45), clock slew (95 ps against 60 at TT) and slew (339 ps against
+  320): detailed routing moves the clock arrivals by tens of ps against the global routes on
+  which the tree was last balanced, and the ECO keeps the clock routes as they are.
+- Own checks: flat timing fails with the figures above; the clock check across levels fails at
+  SS (output slices of bands 0, 3, 6 and 7 arrive 53 to 73 ps before their tiles' outputs).
+- Known weaknesses: both levels are well over their cell estimates, mostly hold buffers; the
+  tile's utilization reached 65.9%; pdngen draws three of the five M9 straps under each bump;
+  a tile released from a `test_iso` stop inside DOWN_DRAIN may show `snd_ready` high for one
+  cycle (found by reasoning, no test written).
+- `make signoff` was not run end to end in one invocation. The tile's flow of run 004 was
+  rebuilt from a clean clone with an empty build folder and gave the same DEF and netlist
+  byte for byte; the top's stages were run one by one, and its ECO and GDS of run 007 were
+  built outside make and copied into the build folder.
 
 ## Tools
 
@@ -109,8 +106,8 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
     make ci                # the test command that CI runs (.ci/run)
 
 A stage is built again when the content of its inputs changes, not their dates. On 8 threads
-the tile takes about 90 minutes to GDS and the top about 2 hours, and each `signoff run` takes
-20 to 30 minutes.
+the tile takes about 50 minutes to GDS and its views and the top about 70 minutes, and each
+`signoff run` takes 13 (tile) to 30 (top) minutes.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 tile's flow through global placement with the floorplan and scan check
