@@ -21,15 +21,16 @@ sgu_top,bench_latency_cycles,7
 sgu_top,bench_workload_end_ns,3285.6
 sgu_top,bench_workload_start_ns,558.9
 sgu_top,bench_workload_words_per_cycle,4.217
-sgu_top,cell_area_um2,4805.67
+sgu_top,cell_area_um2,4704.28
 sgu_top,core_area_um2,82249.9
 sgu_top,die_area_um2,83472.7
 sgu_top,excepted_endpoints,476
 sgu_top,exceptions,21
-sgu_top,hold_slack_ns,-0.124543
+sgu_top,hold_slack_ns,-0.058626
 sgu_top,max_delays_ns,0.909
 sgu_top,period_ns,0.909
-sgu_top,setup_slack_ns,-0.137939
+sgu_top,power_mw,80.848
+sgu_top,setup_slack_ns,-0.064382
 sgu_top,synth_cells,19064
 sgu_top,timed_endpoints,54282
-sgu_top,wire_length_um,188674
+sgu_top,wire_length_um,180497
