@@ -246,21 +246,30 @@ pictures: runs/img/sgu_tile_place.png runs/img/sgu_top_place.png runs/img/sgu_ti
 
 # sign-off
 # Both levels are built to GDS and signed off, the tile first since the top
-# reads its views, then the project's own checks run. Every step runs even
-# after a failure, and the target fails at the end if any step failed.
+# reads its views, then the project's own checks run. The tile's sign-off
+# runs beside the top's flow, and the top's sign-off beside the own checks:
+# neither reads what the other writes, and each sign-off's output is shown
+# once it ends. Every step runs even after a failure, and the target fails at
+# the end if any step failed.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/logs
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-reset check-scan-shift check-scan-shift-fault \
   check-flat-timing check-flat-timing-fault check-crossings check-crossings-fault check-vt-share check-vt-share-fault \
   check-power-cycle check-power-cycle-fault check-clock-levels check-drain-iso
 signoff:
 	@failed=""; \
+	mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) tile-gds tile-views || failed="$$failed tile-flow"; \
-	signoff run signoff/sgu_tile.toml $(SIGNOFF_ARGS) || failed="$$failed sgu_tile"; \
+	signoff run signoff/sgu_tile.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_sgu_tile.log 2>&1 & level=$$!; \
 	$(MAKE) top-gds || failed="$$failed top-flow"; \
-	signoff run signoff/sgu_top.toml $(SIGNOFF_ARGS) || failed="$$failed sgu_top"; \
+	wait $$level || failed="$$failed sgu_tile"; \
+	cat $(SIGNOFF_LOGS)/signoff_sgu_tile.log; \
+	signoff run signoff/sgu_top.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_sgu_top.log 2>&1 & level=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check CHECK_DB=$(TILE_DIR)/4_place.odb CHECK_TOP_DB=$(TOP_DIR)/4_place.odb || failed="$$failed $$check"; \
 	done; \
+	wait $$level || failed="$$failed sgu_top"; \
+	cat $(SIGNOFF_LOGS)/signoff_sgu_top.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 

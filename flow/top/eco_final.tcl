@@ -112,6 +112,123 @@ foreach move $moves {
   $iterm connect [[$nearest findITerm Y] getNet]
 }
 
+# tile inputs: hold buffers recovered, drivers sized
+# A tile's timing model holds no on-chip variation of the tile's own cells
+# and wires: the top derates the model's delay arcs, and its check arcs not
+# at all. In run 015 the top read +24.8 ps of setup at u_tile_0/snd_valid[0]
+# where the timing of both flat netlists read -4.6 ps (check-flat-timing),
+# 29.4 ps less; its hold at FF read 23.9 ps through the model and 18.7 ps
+# flat, 5.2 ps less. A tile input whose setup slack here is under 35 ps (that
+# gap and 5 ps) first loses the hold buffers on the chain of single-load
+# buffers that drives it, each only while the hold slack left, less the
+# buffer's delay at FF, stays at 11 ps or more (the hold gap and the 5 ps
+# hold margin). If its setup slack is still under 35 ps, the other buffers
+# of that chain are sized up to BUFx4f, each kept only if the input's setup
+# slack rises and its hold slack stays at 11 ps or more. In run 015 these
+# inputs were the snd_valid[0] of tiles 0 to 3, each behind one BUFx2 hold
+# buffer of 9.1 ps at FF that hold repair had put there before the tree was
+# final, and a BUFx2 port buffer. The functional inputs are not timed in the
+# shift modes.
+set tile_setup_floor 35.0
+set tile_hold_floor 11.0
+set tile_driver_cell BUFx4f_ASAP7_75t_L
+set recovered {}
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sgu_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "no pin $pin_name on the tile"
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= $tile_setup_floor} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1 || [$net getBTerms] ne ""} {
+        break
+      }
+      set name [$buffer getName]
+      set input [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[string match hold* $name] && $hold - $delay >= $tile_hold_floor} {
+        lappend recovered $name
+        puts $channel [format "tile input %s: setup %.1f ps, hold %.1f ps; %s (%s, %.1f ps at FF) removed" \
+          $pin_name $setup $hold $name [[$buffer getMaster] getName] $delay]
+        set hold [expr {$hold - $delay}]
+      } elseif {![string match hold* $name]} {
+        lappend drivers [list $pin_name $name]
+      }
+      set net [[$buffer findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+}
+# remove_buffers without an argument would remove every buffer, so it runs
+# only on a list, and each name must be gone afterwards.
+if {[llength $recovered] > 0} {
+  set count_before [llength [$block getInsts]]
+  remove_buffers {*}$recovered
+  foreach name $recovered {
+    if {[$block findInst $name] ne "NULL"} {
+      error "hold buffer $name was not removed"
+    }
+  }
+  if {[llength [$block getInsts]] != $count_before - [llength $recovered]} {
+    error "remove_buffers removed [expr {$count_before - [llength [$block getInsts]]}] cells, not [llength $recovered]"
+  }
+}
+set sized 0
+foreach item $drivers {
+  lassign $item pin_name name
+  set pin [get_pins $pin_name]
+  set setup [get_property $pin slack_max]
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$setup >= $tile_setup_floor || $master eq $tile_driver_cell} {
+    continue
+  }
+  replace_cell $name $tile_driver_cell
+  set setup_sized [get_property $pin slack_max]
+  set hold_sized [get_property $pin slack_min]
+  if {$setup_sized <= $setup || $hold_sized < $tile_hold_floor} {
+    replace_cell $name $master
+    puts $channel [format "tile input %s: %s kept %s (as %s: setup %.1f ps, hold %.1f ps)" \
+      $pin_name $name $master $tile_driver_cell $setup_sized $hold_sized]
+  } else {
+    incr sized
+    puts $channel [format "tile input %s: setup %.1f ps; %s sized from %s to %s (setup %.1f ps, hold %.1f ps)" \
+      $pin_name $setup $name $master $tile_driver_cell $setup_sized $hold_sized]
+  }
+}
+puts $channel "tile inputs: [llength $recovered] hold buffers removed, $sized buffers sized"
+
 repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 
 # Slew and capacitance: the loads of each net that the routed ECO left over
@@ -204,8 +321,8 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts $channel "cells added: $added, resized: $resized, clock sinks moved: [llength $moves]"
-if {$added == 0 && $resized == 0 && [llength $moves] == 0} {
+puts $channel "cells added: $added, resized: $resized, removed: [llength $recovered], clock sinks moved: [llength $moves]"
+if {$added == 0 && $resized == 0 && [llength $recovered] == 0 && [llength $moves] == 0} {
   puts $channel "nothing changed: the routed ECO is final"
   close $channel
   exit 0
