@@ -93,14 +93,15 @@ Clock at the pin
 ~~~~~~~~~~~~~~~~
 
 ``clk`` enters the top on the north edge between tiles 3 and 4 and drives the trunk's root
-buffer only. In run 013 the top's registers saw it 550 ps after the pin at SS, 414 ps at TT and
-334 ps at FF (mean of the port registers), and the registers of both levels, flat, 527 to 599 ps
-after it at SS. The unit's timing models count their setup, hold and clock-to-output arcs from
-the ``clk`` pin, so these delays are in them: the chip's tree balances the unit as one sink
-whose port registers sit at those latencies, and the clusters' port registers should see the
-clock at the same time. ``reg_clk`` reaches the register port's flip-flops 125 ps after its pin
-at SS and 72 ps at FF. The source latency at the pin is the chip's; the port budgets below
-assume the clusters' clock equals the unit's at its port registers.
+buffer only. In run 017, the release run, the top's registers saw it 550 ps after the pin at
+SS, 414 ps at TT and 334 ps at FF (mean of the port registers), and the registers of both
+levels, flat, 527 to 599 ps after it at SS. The unit's timing models count their setup, hold
+and clock-to-output arcs from the ``clk`` pin, so these delays are in them: the chip's tree
+balances the unit as one sink whose port registers sit at those latencies, and the clusters'
+port registers should see the clock at the same time. ``reg_clk`` reaches the register
+port's flip-flops 125 ps after its pin at SS and 72 ps at FF. The source latency at the pin is
+the chip's; the port budgets below assume the clusters' clock equals the unit's at its port
+registers.
 
 Clusters
 --------
@@ -129,7 +130,7 @@ Chains       Clock     Length   Where
 35           reg_clk   128      the register port, ending on the crossing's request register
 ============ ========= ======== ==========================================================
 
-The top's chain lengths are those of run 013 (``build/sgu_top/reports/5_scan.txt``). In test
+The top's chain lengths are those of run 017 (``build/sgu_top/reports/5_scan.txt``). In test
 mode the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` directly, so the tester drives
 both resets; the flow repairs their removal and hold in the shift modes.
 
@@ -149,7 +150,12 @@ Known limitations
   cycles and sets ``dropped``.
 - The unit's static drop was signed off at the workload's power; the specification's limit is
   set at 1.25 times that power, which the drop scales with (section Power grid).
-- Release 1.0 is not signed off: see the README for the open items.
+- The timing models are written without derates, and a chip's derates reach their delay
+  arcs but not their setup and hold arcs, so the unit's own on-chip variation behind a port is
+  not in the chip's view of that port. Inside the unit the same held for the tile's model: the
+  top read about 29 ps of setup and 5 ps of hold more than flat timing on the tile's lane-0
+  ``snd_valid`` paths (run 016), and its final pass keeps 35 ps of setup and 11 ps of hold on
+  those inputs. A chip should time the unit's ports flat, or keep a like margin on them.
 
 Hand-off views
 --------------
@@ -245,14 +251,14 @@ voltage files of the last sign-off into ``build/handoff/ir``, one picture a net 
 point marked and the tile outlines drawn, and lists the worst point of each net in
 ``worst.txt`` there.
 
-Run 013 gave, at the workload's power (77.9 mW with the tiles at TT):
+Run 017, the release run, gave at the workload's power (77.9 mW with the tiles at TT):
 
 ======= ======= ============================ ========================================
 Level   Net     Worst drop                   Where
 ======= ======= ============================ ========================================
 top     VDD     6.95 mV, 0.99% (limit 2.1%)  (968.3, 78.0) um, band 7's slice clock
 top     VDD_SG  7.07 mV, 1.01% (limit 2.1%)  (216.9, 36.8) um, tile 1's supply pin
-top     VSS     5.40 mV, 0.77% (limit 2.1%)  (445.1, 72.9) um, band 3's register clock
+top     VSS     5.37 mV, 0.77% (limit 2.1%)  (445.1, 72.9) um, band 3's register clock
 tile    VDD     1.68 mV, 0.24% (limit 0.3%)  (36.9, 42.4) um in the tile
 tile    VSS     1.73 mV, 0.25% (limit 0.3%)  (40.7, 28.6) um in the tile
 ======= ======= ============================ ========================================

@@ -210,11 +210,12 @@ Insertion delay
   The trunk's five BUFx12 and about 420 um of wire bring ``clk`` to a leaf in about 260 ps at
   SS, and the trim buffer and the tile's ICG add about 65 ps, so a tile's clock pin sees the
   edge about 325 ps after the ``clk`` pin. The tile's own tree adds its insertion delay from
-  its view (272 ps at SS in run 013), so the tile's registers sit at about 600 ps, and the
-  band's registers are aimed 25 ps before them, at about 575 ps. Half of run 007's 650 to
-  800 ps is out of reach while the tile's own tree takes 272 ps: the figure chosen is the
-  tile's insertion plus the trunk, with no pad on the trunk. Run 013 measured 550 ps at the
-  top's port registers and 527 to 599 ps at the registers of both levels, flat, at SS.
+  its view (272 ps at SS in runs 013 and 017), so the tile's registers sit at about 600 ps,
+  and the band's registers are aimed 25 ps before them, at about 575 ps. Half of run 007's
+  650 to 800 ps is out of reach while the tile's own tree takes 272 ps: the figure chosen is
+  the tile's insertion plus the trunk, with no pad on the trunk. Run 017, the release run,
+  measured 550 ps at the top's port registers and 527 to 599 ps at the registers of both
+  levels, flat, at SS.
 
 The register that drives a tile's ICG enable is on the band's tree, so it is clocked about one
 tile insertion delay after the ICG, and the gating check keeps the rest of the period.

@@ -58,4 +58,12 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 014   top, final pass, routed       0dc14a7     +19.0    0        -4.0    0          0       n/a
 015   top, final pass, routed       96fa546     +15.6    0        +5.0    0          0       n/a
 015   top, sign-off                 96fa546     +15.6    0        +5.1    0          0       3,865 um2
+016   top, final pass, trial        d5ffb63     +15.2    0        +5.0    0          0       n/a
+016   top, sign-off, not recorded   d5ffb63     +15.2    0        +5.1    0          0       3,865 um2
+017   tile, global route            d5ffb63     +7.0     0        +10.0   0          n/a     n/a
+017   tile, sign-off (release)      d5ffb63     +17.2    0        +5.3    0          0       4,954 um2
+017   top, global route             d5ffb63     +12.7    0        +10.0   0          n/a     n/a
+017   top, detailed route           d5ffb63     +39.9    0        +4.1    0          0       n/a
+017   top, final pass, routed       d5ffb63     +15.2    0        +5.0    0          0       n/a
+017   top, sign-off (release)       d5ffb63     +15.2    0        +5.1    0          0       3,865 um2
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============
