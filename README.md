@@ -64,7 +64,8 @@ check-handoff-timing` passed (240 figures, largest difference 0.70 ps).
 `signoff/pending` is empty. What stays open is not a sign-off limit, and is listed under
 Status: the cell counts against the specification's estimates, and the tile's clock tree
 against the aims that were set for it (under 200 ps of insertion and about 2,000 hold buffers).
-Commits after `d5ffb63` change only the README and the run records.
+Commits after `d5ffb63` change only the README, the documents in `doc/` and the run records
+with their pictures.
 
 ## RTL freeze
 
