@@ -121,7 +121,7 @@ $(TILE_DIR)/5_scan.inputs: $(TILE_DIR)/4_place.odb flow/tile/scan.tcl $(TILE_SDC
 $(TILE_DIR)/5_scan.odb: $(TILE_DIR)/5_scan.inputs
 	openroad -no_init -no_splash -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_LOG)/5_scan.log; exit $${PIPESTATUS[0]}
 
-$(TILE_DIR)/5_cts.inputs: flow/corners.tcl $(TILE_DIR)/5_scan.odb flow/tile/cts.tcl $(TILE_SDC) $(TILE_COMMON) FORCE
+$(TILE_DIR)/5_cts.inputs: flow/corners.tcl $(TILE_DIR)/5_scan.odb flow/tile/cts.tcl flow/tile/clock_groups.tcl $(TILE_SDC) $(TILE_COMMON) FORCE
 	$(call stamp,)
 
 $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.inputs
