@@ -121,7 +121,7 @@ proc build_clock_groups {clock_net_name channel} {
   set leaves 0
   foreach part [split_sinks $free] {
     set leaf [odb::dbInst_create $block $leaf_master "clk_leaf_$leaves"]
-    set net [odb::dbNet_create $block "clk_leaf_$leaves"]
+    set net [odb::dbNet_create $block "clk_leaf_${leaves}_clk"]
     $net setSigType CLOCK
     [$leaf findITerm A] connect $clock_net
     [$leaf findITerm Y] connect $net
