@@ -121,14 +121,31 @@ $(TILE_DIR)/5_scan.inputs: $(TILE_DIR)/4_place.odb flow/tile/scan.tcl $(TILE_SDC
 $(TILE_DIR)/5_scan.odb: $(TILE_DIR)/5_scan.inputs
 	openroad -no_init -no_splash -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_LOG)/5_scan.log; exit $${PIPESTATUS[0]}
 
-$(TILE_DIR)/5_cts.inputs: flow/corners.tcl $(TILE_DIR)/5_scan.odb flow/tile/cts.tcl flow/tile/clock_groups.tcl $(TILE_SDC) $(TILE_COMMON) FORCE
-	$(call stamp,)
+# tile clock tree
+# stock: the tree builder's tree from the pin to the 162 clock gates, with
+# buffer levels below each gate (flow/tile/cts.tcl; release 1.0, run 017).
+# groups: each gate cloned for every group of at most 24 of its registers,
+# the free registers on leaf buffers, the tree built to those pins and the
+# scan chains stitched again in clock order (flow/tile/cts_groups.tcl; runs
+# 018 and 019).
+TILE_TREE ?= stock
+ifeq ($(TILE_TREE),groups)
+TILE_CTS := flow/tile/cts_groups.tcl flow/tile/clock_groups.tcl
+else ifeq ($(TILE_TREE),stock)
+TILE_CTS := flow/tile/cts.tcl
+else
+$(error TILE_TREE is stock or groups, not $(TILE_TREE))
+endif
+export TILE_TREE
+
+$(TILE_DIR)/5_cts.inputs: flow/corners.tcl $(TILE_DIR)/5_scan.odb $(TILE_CTS) $(TILE_SDC) $(TILE_COMMON) FORCE
+	$(call stamp,$(filter groups,$(TILE_TREE)))
 
 $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.inputs
-	CTS_CORNER=SS openroad -no_init -no_splash -exit flow/tile/cts.tcl 2>&1 | tee $(TILE_LOG)/5_cts.log; exit $${PIPESTATUS[0]}
+	CTS_CORNER=SS openroad -no_init -no_splash -exit $(firstword $(TILE_CTS)) 2>&1 | tee $(TILE_LOG)/5_cts.log; exit $${PIPESTATUS[0]}
 
 $(TILE_DIR)/reports/5_cts_ff.hold: $(TILE_DIR)/5_cts.odb
-	CTS_CORNER=FF openroad -no_init -no_splash -exit flow/tile/cts.tcl > $(TILE_LOG)/5_cts_ff.log 2>&1
+	CTS_CORNER=FF openroad -no_init -no_splash -exit $(firstword $(TILE_CTS)) > $(TILE_LOG)/5_cts_ff.log 2>&1
 
 $(TILE_DIR)/6_groute.inputs: flow/corners.tcl $(TILE_DIR)/5_cts.odb flow/tile/route.tcl $(TILE_SDC) $(TILE_COMMON) FORCE
 	$(call stamp,)

@@ -18,7 +18,7 @@ sdc = ["constraints/sgu_tile/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after placement, and again in clock order before the clock tree"
+reason = "the scan chains are stitched by location after placement, and the grouped clock tree stitches them again in clock order"
 
 # port budgets of the tile, derived from the top's cluster budgets
 [[timing.port]]

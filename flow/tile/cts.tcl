@@ -29,10 +29,6 @@ if {$corner ne "SS"} {
   read_sdc $::env(TILE_SDC)
   estimate_parasitics -placement
   report_hold $report_dir/5_cts_[string tolower $corner].hold
-  source flow/tile/clock_groups.tcl
-  set channel [open $report_dir/5_cts_[string tolower $corner].arrivals w]
-  report_arrivals $channel "arrivals at $corner after repair" $corner
-  close $channel
   exit
 }
 
@@ -42,39 +38,31 @@ set_tile_rc
 read_sdc $::env(TILE_SDC)
 set before [llength [[ord::get_db_block] getInsts]]
 
-# clock groups and scan order
-# The stock builder, given the 162 clock gates as sinks, balanced their pins
-# and hung two or three buffer levels below each (runs 003 to 017): the gated
-# registers arrived about 100 ps after the free ones, and the links between
-# them took about 7,500 hold buffers. Each gate is now cloned for every group
-# of its registers, and each group of free registers gets a leaf buffer, so
-# that the builder balances pins that drive their registers directly. The scan
-# chains are then stitched again in clock order.
-source flow/tile/clock_groups.tcl
-set channel [open $report_dir/5_cts.txt w]
-set groups [build_clock_groups clk $channel]
-restitch_scan $groups 4 $channel
-# The new links are repaired for slew and capacitance with scan_en free, as in
-# the scan stage; the SDC is read again once the tree is built.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
 # clock wires
 # The platform's clock estimate is 51 ohm/um, about M3. The tree is routed on
 # M4 to M6, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # clock tree
-# Only the clk net is built: its sinks are the gates and the leaf buffers.
-# Dummy loads are left out. With the builder's own sink clusters the mean
-# arrival at SS came to 207 ps on the placement estimate; without clusters it
-# was 214 ps, and with clusters of 20 or 30 sinks, one buffer level fewer,
-# 220 and 233 ps (run 018).
-clock_tree_synthesis -clk_nets clk -root_buf BUFx12_ASAP7_75t_L \
+# Dummy loads are left out. The builder added 519 of them, and the tree without
+# them had 3.5 ps less skew.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+
+# send port clock gate
+# The tree builder balances the pin of this clock gate, not its 296 registers
+# below three buffer levels, and leaves it about 110 ps ahead of the other
+# gates. Two buffers ahead of its clock pin bring its registers near the mean
+# and give its enable from snd_valid the same time as the port registers.
+set beat_gate [get_cells u_ingress.u_beat_clock_gate.u_icg]
+set beat_clock [get_pins -of_objects $beat_gate -filter "direction == input && is_clock"]
+set beat_location [[sta::sta_to_db_inst $beat_gate] getLocation]
+set beat_location [lmap value $beat_location {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]
+foreach stage {1 2} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $beat_clock \
+    -location $beat_location -buffer_name beat_clock_delay_$stage -net_name beat_clock_delay
+}
 detailed_placement
 set after_tree [llength [[ord::get_db_block] getInsts]]
 
@@ -87,11 +75,11 @@ read_sdc $::env(TILE_SDC)
 # scan enable left free
 # Sign-off holds scan_en by case analysis in each mode. The flow times both
 # values at once, so that repair also sees the shift paths through SI, whose
-# links between clock groups the skew can break.
+# hold the skew between gated and free branches breaks.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 tee -quiet -file $report_dir/5_cts_tree.skew {report_clock_skew -digits 1}
-set insertion [report_arrivals $channel "arrivals at SS after the tree" SS]
+set insertion [mean_clock_arrival clk SS]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
@@ -101,14 +89,13 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 # Hold is repaired at both corners with 10 ps of margin over the SDC's hold
 # uncertainty, since hold inside a tile reads a few ps worse in flat timing,
 # and 5 ps left one link 0.07 ps short at sign-off (run 004).
-# With the clock groups, 316 endpoints at SS and FF together miss hold before
-# repair on the placement estimate (run 018), against about 1,000 at SS and
-# 1,900 at FF under the stock tree (run 003).
+# The tree leaves the gated queue entries about 100 ps after the ungated
+# Omega registers, so about 1,000 endpoints at SS and 1,900 at FF miss hold
+# before repair, besides the input-port registers.
 repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts $channel [format "hold endpoints before repair at SS and FF: %d" [sta::endpoint_violation_count min]]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
@@ -116,6 +103,7 @@ estimate_parasitics -placement
 
 # reports
 set after_repair [llength [[ord::get_db_block] getInsts]]
+set channel [open $report_dir/5_cts.txt w]
 puts $channel [format "instances: %d before the tree, %d after it, %d after repair" $before $after_tree $after_repair]
 puts $channel [format "mean clock arrival at the registers: %.1f ps" $insertion]
 puts $channel [format "setup after the tree: worst slack %.1f ps, total negative slack %.1f ps" $setup_before $total_before]
