@@ -194,6 +194,19 @@ drives the band's clock gates and one buffer for its free registers, below which
 tree builder builds the local trees. Every path between a band and its tile therefore shares
 the clock down to the leaf, and only the branches below it differ.
 
+The tile's own tree in release 1.0 is the tree builder's, from the pin to the 162 clock gates
+and 238 free registers, with two or three buffer levels below each gate (``flow/tile/cts.tcl``).
+Its gated registers see the clock about 100 ps after its free ones, and its registers 272 ps
+after the pin at SS (run 017). A second tree is in the flow as ``make TILE_TREE=groups`` and is
+not released (runs 018 and 019): each gate is cloned, as an ICGx5, once for every group of at
+most 24 of its registers within 45 um of half perimeter, each clone stands at the centre of its
+group and drives it with no buffer between, the free registers get a BUFx8 leaf for each such
+group, the builder builds the tree to these 396 pins, and the scan chains are stitched again
+in clock order. Its tile signs off with 206 ps of insertion at SS and 1,257 hold buffers (run
+019), but its beat gate's enable from ``snd_valid`` misses setup by 8.5 ps in flat timing (run
+018): the gate's clock pin is one ICG ahead of the registers against which the input budget
+counts.
+
 The band's registers must see the clock 25 ps before its tile's registers, which see it at the
 ICG's output plus the tile's insertion delay from its Liberty view. The cluster inputs' budget
 counts from a band register, and sign-off gives no reconvergence credit between that reference

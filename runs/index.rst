@@ -66,4 +66,9 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 017   top, detailed route           d5ffb63     +39.9    0        +4.1    0          0       n/a
 017   top, final pass, routed       d5ffb63     +15.2    0        +5.0    0          0       n/a
 017   top, sign-off (release)       d5ffb63     +15.2    0        +5.1    0          0       3,865 um2
+018   tile, clock tree (groups)     53d41c8     +31.1    0        +10.0   n/a        n/a     n/a
+018   top, final pass (groups)      53d41c8     +29.8    0        +7.1    0          0       n/a
+018   flat timing, func SS (groups) 53d41c8     -8.5     -55.1    +20.8   n/a        n/a     n/a
+019   tile, sign-off (groups)       d7fd2b0     +7.6     0        +5.5    0          0       4,393 um2
+019   top, routed ECO (groups)      d7fd2b0     +25.0    0        +7.8    0          0       n/a
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============

@@ -64,8 +64,10 @@ check-handoff-timing` passed (240 figures, largest difference 0.70 ps).
 `signoff/pending` is empty. What stays open is not a sign-off limit, and is listed under
 Status: the cell counts against the specification's estimates, and the tile's clock tree
 against the aims that were set for it (under 200 ps of insertion and about 2,000 hold buffers).
-Commits after `d5ffb63` change only the README, the documents in `doc/` and the run records
-with their pictures.
+Commits after `d5ffb63` change the README, the documents in `doc/` and the run records with
+their pictures, and add a second tile clock tree that `make` builds only when asked (`make
+TILE_TREE=groups`, runs 018 and 019); without it `make` runs the stages of release 1.0 on the
+same scripts, and the instance classes count the new tree's cells as clock cells.
 
 ## RTL freeze
 
@@ -100,10 +102,21 @@ Open:
 - Sizes: the tile has 31,166 placed instances against about 25,000 and the top 28,136 against
   about 15,000, so the unit sits at 277,464 against about 215,000; 62,722 of them are hold
   buffers (7,532 a tile, 2,466 in the top). No function is padded or cut to meet the estimate.
-- The tile's clock tree misses its aims: 272 ps of insertion at SS (aim under 200 ps) and
-  7,532 hold buffers (aim about 2,000). A tree built through its clock gates (run 012) cut the
-  hold buffers to 767 but failed the tile's port skew (49.5 ps against 45.45), and its branch
-  was lost; the tree of runs 013 and 017 is the one that signs off.
+- The released tile's clock tree misses its aims: 272 ps of insertion at SS (aim under
+  200 ps) and 7,532 hold buffers (aim about 2,000). Two trees built through the clock gates
+  were tried. Run 012's cut the hold buffers to 767 but failed the tile's port skew (49.5 ps
+  against 45.45), and its branch was lost. The second, in the flow as `make TILE_TREE=groups`
+  (record `runs/018-tile-clock-groups.rst`), clones each gate for every group of at most 24 of
+  its registers and stitches the scan chains in clock order: in run 019, a `make signoff` from
+  a clean checkout of commit `d7fd2b0` with that tree as default, the tile signs off with
+  206.1 ps of insertion at SS, 20.2 ps of port skew, 57.4 ps of clock slew (limit 60) and
+  1,257 hold buffers, 24,338 placed instances against about 25,000. The unit on it is not
+  signed off: in run 018 its top passed its own sign-off (28 checks; 474.6 ps of insertion at
+  SS against 550) but flat timing missed setup by 8.5 ps, from `snd_valid` into the enable of
+  the tile's beat clock gate, which the tile's view reads 44.4 ps better than flat timing; in
+  run 019 the top's final pass stopped on a router error (GRT-0703) when it sized a tile
+  input's port buffer. Its unit would hold about 226,000 placed instances (run 018). It is not
+  released, and `make` builds release 1.0's tree.
 - Known weaknesses: the tile's Liberty views hold no on-chip variation of the tile's own paths
   (the top derates the model's delay arcs, not its check arcs), which the top's view reads
   about 29 ps of setup and 5 ps of hold too well on the lane-0 `snd_valid` paths (run 016);
@@ -127,6 +140,7 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
     make signoff           # both levels to GDS, signoff run on each, then the own checks
     make tile-gds          # the tile from synthesis to GDS (tile-place, tile-cts, ... on the way)
     make tile-views        # the tile's LEF and Liberty of each corner, one corner a session
+    make TILE_TREE=groups tile-gds   # the tile on the grouped clock tree (runs 018 and 019), not released
     make top-gds           # the top to GDS, with the tile's views and GDS
     make check-flat-timing check-crossings check-vt-share check-scan-shift check-power-cycle
     make check-drain-iso check-clock-levels
