@@ -228,7 +228,8 @@ Insertion delay
   650 to 800 ps is out of reach while the tile's own tree takes 272 ps: the figure chosen is
   the tile's insertion plus the trunk, with no pad on the trunk. Run 017, the release run,
   measured 550 ps at the top's port registers and 527 to 599 ps at the registers of both
-  levels, flat, at SS.
+  levels, flat, at SS. On the grouped tile tree (206 ps), run 018's top measured 474.6 ps at
+  its port registers at SS; that unit is not signed off.
 
 The register that drives a tile's ICG enable is on the band's tree, so it is clocked about one
 tile insertion delay after the ICG, and the gating check keeps the rest of the period.
