@@ -122,13 +122,13 @@ $(TILE_DIR)/5_scan.odb: $(TILE_DIR)/5_scan.inputs
 	openroad -no_init -no_splash -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_LOG)/5_scan.log; exit $${PIPESTATUS[0]}
 
 # tile clock tree
+# groups (the default): each gate cloned for every group of at most 24 of its
+# registers, the free registers on leaf buffers, the tree built to those pins
+# and the scan chains stitched again in clock order (flow/tile/cts_groups.tcl;
+# runs 018 to 020).
 # stock: the tree builder's tree from the pin to the 162 clock gates, with
 # buffer levels below each gate (flow/tile/cts.tcl; release 1.0, run 017).
-# groups: each gate cloned for every group of at most 24 of its registers,
-# the free registers on leaf buffers, the tree built to those pins and the
-# scan chains stitched again in clock order (flow/tile/cts_groups.tcl; runs
-# 018 and 019).
-TILE_TREE ?= stock
+TILE_TREE ?= groups
 ifeq ($(TILE_TREE),groups)
 TILE_CTS := flow/tile/cts_groups.tcl flow/tile/clock_groups.tcl
 else ifeq ($(TILE_TREE),stock)

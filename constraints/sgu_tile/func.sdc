@@ -36,6 +36,16 @@ set cluster_inputs [get_ports {snd_valid* snd_data* snd_index* snd_rule* scan_in
 set_input_delay {*}$outside -max 400 $cluster_inputs
 set_input_delay {*}$outside -min 0 $cluster_inputs
 
+# snd_valid's hold is taken inside the tile. In the top's view, with the grouped
+# clock tree, snd_valid needed up to 17.7 ps more hold at FF than the tile's own
+# timing gave (run 018), and the top's hold repair put that delay ahead of the
+# tile pin, on the path to the beat clock gate's enable too: two BUFx2 of about
+# 43 ps at SS, and flat timing missed setup on that enable by 8.5 ps. With the
+# input allowed 30 ps before the mean arrival (those 17.7 ps and the top's hold
+# margin of 10 ps), the tile's hold repair puts the delay on the branches to its
+# registers, behind the fork to the enable, and the top needs none there.
+set_input_delay {*}$outside -min -30 [get_ports snd_valid*]
+
 set band_inputs [get_ports {rcv_ready cfg_rule* drain rst_n}]
 set_input_delay {*}$outside -max 180 $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs

@@ -71,9 +71,15 @@ set_wire_rc -clock -layer M5
 # Dummy loads are left out. With the builder's own sink clusters the mean
 # arrival at SS came to 207 ps on the placement estimate; without clusters it
 # was 214 ps, and with clusters of 20 or 30 sinks, one buffer level fewer,
-# 220 and 233 ps (run 018).
-clock_tree_synthesis -clk_nets clk -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# 220 and 233 ps (run 018). Those trees were built of BUFx4, BUFx8 and BUFx12
+# with a BUFx12 root. A BUFx16f root over BUFx8, BUFx12f and BUFx16f took the
+# mean arrival from 207.1 to 194.5 ps on the same database (trials of run 020,
+# one tree a session): the builder then used only BUFx12f and BUFx16f, and
+# the list without BUFx8 gave the same tree. BUFx24 as root and in the list
+# gave 207.8 ps; groups of 20 registers within 40 um gave 194.3 ps with 217
+# more clones.
+clock_tree_synthesis -clk_nets clk -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 detailed_placement
 set after_tree [llength [[ord::get_db_block] getInsts]]

@@ -46,70 +46,11 @@ report_state $channel "routed ECO"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_final_before.electrical
 set hold_before [sta::worst_slack_cmd min]
 
-# Sizing needs the global router's incremental mode (without it the
-# router's callback crashed in swapMaster); the global route leaves the
-# extracted parasitics in place.
 remove_fillers
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50
 set signatures [net_signatures]
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# far clock sinks
-# The ECO moves a register over 30 um from its clock buffer only within the
-# same tree. In run 013 band 3's drained register stood in the channel
-# between tiles 3 and 4, 71 um from its band's buffer, and read 60.058 ps of
-# clock slew at TT against 60. A register over 40 um from the buffer that
-# clocks it moves to the nearest register buffer of any band's free-register
-# tree within 30 um; those trees share one aim.
-set far [ord::microns_to_dbu 40]
-set near [ord::microns_to_dbu 30]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_.*clock_band_registers_} [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-set moves {}
-foreach buffer $leaves {
-  lassign [$buffer getLocation] buffer_x buffer_y
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    if {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y) <= $far} {
-      continue
-    }
-    set nearest ""
-    foreach other $leaves {
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
-      if {$other ne $buffer && $distance <= $near && ($nearest eq "" || $distance < $nearest_distance)} {
-        set nearest $other
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest ne ""} {
-      lappend moves [list $iterm $nearest]
-    }
-  }
-}
-foreach move $moves {
-  lassign $move iterm nearest
-  puts $channel "clock sink [[$iterm getInst] getName] moved to [$nearest getName]"
-  $iterm disconnect
-  $iterm connect [[$nearest findITerm Y] getNet]
 }
 
 # tile inputs: hold buffers recovered, drivers sized
@@ -205,6 +146,74 @@ if {[llength $recovered] > 0} {
     error "remove_buffers removed [expr {$count_before - [llength [$block getInsts]]}] cells, not [llength $recovered]"
   }
 }
+
+# Removing a buffer joins its input and output nets. Inside the global
+# router's incremental mode the joined net had no route to the pins it took
+# over, and remove_buffers stopped the router with GRT-0703 (no segment at
+# the pin position; run 019, a tile input whose hold buffer was recovered).
+# So the hold buffers go before the global route, which then routes the
+# joined nets, and the signatures taken before them mark those nets to be
+# routed again.
+# Sizing needs the global router's incremental mode (without it the
+# router's callback crashed in swapMaster); the global route leaves the
+# extracted parasitics in place.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50
+global_route -start_incremental
+
+# far clock sinks
+# The ECO moves a register over 30 um from its clock buffer only within the
+# same tree. In run 013 band 3's drained register stood in the channel
+# between tiles 3 and 4, 71 um from its band's buffer, and read 60.058 ps of
+# clock slew at TT against 60. A register over 40 um from the buffer that
+# clocks it moves to the nearest register buffer of any band's free-register
+# tree within 30 um; those trees share one aim.
+set far [ord::microns_to_dbu 40]
+set near [ord::microns_to_dbu 30]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_.*clock_band_registers_} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+set moves {}
+foreach buffer $leaves {
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y) <= $far} {
+      continue
+    }
+    set nearest ""
+    foreach other $leaves {
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+      if {$other ne $buffer && $distance <= $near && ($nearest eq "" || $distance < $nearest_distance)} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne ""} {
+      lappend moves [list $iterm $nearest]
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm nearest
+  puts $channel "clock sink [[$iterm getInst] getName] moved to [$nearest getName]"
+  $iterm disconnect
+  $iterm connect [[$nearest findITerm Y] getNet]
+}
+
 set sized 0
 foreach item $drivers {
   lassign $item pin_name name
