@@ -115,6 +115,18 @@ detailed_placement
 estimate_parasitics -placement
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $channel [format "hold endpoints before repair at SS and FF: %d" [sta::endpoint_violation_count min]]
+# snd_valid's hold delay behind the fork to the beat gate's enable
+# The SDC lets snd_valid arrive 30 ps early, and hold repair put the delay on
+# the net from the pin to its port buffer, ahead of the fork: three BUFx2 of
+# 66 ps at SS on the path to the beat gate's enable too, whose setup fell from
+# 30.7 to 1.7 ps (first build of run 020). The pins' nets are held from
+# repair, here and in the later stages (the flag is kept in the database),
+# so that the delay goes on the branches that miss hold.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {snd_valid*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
