@@ -122,7 +122,7 @@ $(TILE_DIR)/5_scan.odb: $(TILE_DIR)/5_scan.inputs
 	openroad -no_init -no_splash -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_LOG)/5_scan.log; exit $${PIPESTATUS[0]}
 
 # tile clock tree
-# groups (the default): each gate cloned for every group of at most 24 of its
+# groups (the default): each gate cloned for every group of at most 16 of its
 # registers, the free registers on leaf buffers, the tree built to those pins
 # and the scan chains stitched again in clock order (flow/tile/cts_groups.tcl;
 # runs 018 to 020).

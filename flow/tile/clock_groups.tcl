@@ -3,7 +3,14 @@
 # that the tree builder balances pins that drive their registers directly.
 # Sourced by flow/tile/cts.tcl after the scan stage's database is read.
 
-set group_size 24
+# A group's registers hang on its gate with no buffer between, so the group's
+# size sets the clock slew. Groups of at most 24 read 57.4 ps at TT in run
+# 019 and 64.37 ps in run 020's first build (a group of 23 registers within
+# 22 um, limit 60). At most 16 gives the gate two thirds of that load: on the
+# placement estimate the tree then had 712 pins and a mean arrival of 194.0 ps
+# at SS, against 396 and 194.5 ps with 24, and 25,744 instances after repair
+# against 25,328 (run 020). 20 gave 601 pins and 25,707 instances.
+set group_size 16
 set group_span 45.0
 set gate_master ICGx5_ASAP7_75t_L
 set leaf_master BUFx8_ASAP7_75t_L
