@@ -35,6 +35,10 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
+# Setup is repaired first, to 10 ps on the extracted wires, since the routes
+# that follow move it by several ps (run 020's second build: -0.8 ps routed,
+# -6.1 ps after this stage, which repaired only hold).
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
 foreach inst [$block getInsts] {

@@ -37,8 +37,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # longer than placement estimates them, so setup is repaired again here.
 # Slew is repaired with margin, since the fast corner's slews on the
 # extracted wires came out up to 30 ps above the global-route estimate.
+# Setup is repaired to 15 ps: repaired to 0, run 020's second build left
+# +0.4 ps here, -0.8 ps once routed and -6.1 ps after the ECO's hold buffers
+# and new routes (Omega valid into the head entries, tile sign-off failed).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
