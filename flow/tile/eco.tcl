@@ -35,18 +35,21 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-# Setup is repaired first, to 10 ps on the extracted wires, since the routes
-# that follow move it by several ps (run 020's second build: -0.8 ps routed,
-# -6.1 ps after this stage, which repaired only hold). Sizing needs the global
-# router's incremental mode: without it the router's callback crashed in
-# swapMaster (signal 11 in addDirtyNet, a trial on that build's routed tile).
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+# Setup is then repaired to 10 ps, by sizing alone, since the routes that
+# follow move it by several ps (run 020's second build: -0.8 ps routed,
+# -6.1 ps after this stage, which repaired only hold). Sizing needs the
+# global router's incremental mode: without it the router's callback crashed
+# in swapMaster (signal 11 in addDirtyNet, a trial on that build's routed
+# tile). It comes after the slew and hold repair, since with the global
+# routes in place repair_design stopped on RSZ-0074 (no route to a net's
+# pins) in a second trial.
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_iterations 50
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 global_route -end_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
