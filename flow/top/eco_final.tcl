@@ -167,7 +167,11 @@ global_route -start_incremental
 # between tiles 3 and 4, 71 um from its band's buffer, and read 60.058 ps of
 # clock slew at TT against 60. A register over 40 um from the buffer that
 # clocks it moves to the nearest register buffer of any band's free-register
-# tree within 30 um; those trees share one aim.
+# tree within 30 um; those trees share one aim. One with no such buffer is
+# moved along its row towards its own buffer until it stands 30 um from it,
+# and is placed again with the new and resized cells: in run 020's first
+# build band 3's drained register stood 61 um east of its band's buffer, with
+# no other within 30 um, and read 63.9 ps of clock slew at TT.
 set far [ord::microns_to_dbu 40]
 set near [ord::microns_to_dbu 30]
 set leaves {}
@@ -183,6 +187,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moves {}
+set pulls {}
 foreach buffer $leaves {
   lassign [$buffer getLocation] buffer_x buffer_y
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -204,8 +209,20 @@ foreach buffer $leaves {
     }
     if {$nearest ne ""} {
       lappend moves [list $iterm $nearest]
+    } else {
+      set room [expr {max(0, $near - abs($sink_y - $buffer_y))}]
+      set new_x [expr {$sink_x > $buffer_x ? $buffer_x + $room : $buffer_x - $room}]
+      lappend pulls [list [$iterm getInst] $new_x $sink_y]
     }
   }
+}
+set pulled {}
+foreach pull $pulls {
+  lassign $pull inst new_x new_y
+  puts $channel [format "clock sink %s moved from %.3f to %.3f um, 30 um from its buffer" [$inst getName] \
+    [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns $new_x]]
+  $inst setLocation $new_x $new_y
+  dict set pulled [$inst getName] 1
 }
 foreach move $moves {
   lassign $move iterm nearest
@@ -248,7 +265,7 @@ repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -skip
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $pulled $name]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -314,7 +331,7 @@ dict for {net_name net} $slow_nets {
 # scan links included, are repaired for hold too (run 014: the scan link into
 # the moved drained register came out at -4.0 ps once routed, where the
 # estimate without the new clock wire read +1.3 ps).
-if {$hold_before < 0 || [llength $moves] > 0} {
+if {$hold_before < 0 || [llength $moves] > 0 || [dict size $pulled] > 0} {
   repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 1
 }
 check_crossings
@@ -330,8 +347,8 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts $channel "cells added: $added, resized: $resized, removed: [llength $recovered], clock sinks moved: [llength $moves]"
-if {$added == 0 && $resized == 0 && [llength $recovered] == 0 && [llength $moves] == 0} {
+puts $channel "cells added: $added, resized: $resized, removed: [llength $recovered], clock sinks moved: [llength $moves] to another tree, [dict size $pulled] towards their buffer"
+if {$added == 0 && $resized == 0 && [llength $recovered] == 0 && [llength $moves] == 0 && [dict size $pulled] == 0} {
   puts $channel "nothing changed: the routed ECO is final"
   close $channel
   exit 0
@@ -341,7 +358,7 @@ if {$added == 0 && $resized == 0 && [llength $recovered] == 0 && [llength $moves
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $pulled $name]} {
     $inst setPlacementStatus LOCKED
   }
 }
