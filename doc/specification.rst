@@ -194,18 +194,23 @@ drives the band's clock gates and one buffer for its free registers, below which
 tree builder builds the local trees. Every path between a band and its tile therefore shares
 the clock down to the leaf, and only the branches below it differ.
 
-The tile's own tree in release 1.0 is the tree builder's, from the pin to the 162 clock gates
-and 238 free registers, with two or three buffer levels below each gate (``flow/tile/cts.tcl``).
-Its gated registers see the clock about 100 ps after its free ones, and its registers 272 ps
-after the pin at SS (run 017). A second tree is in the flow as ``make TILE_TREE=groups`` and is
-not released (runs 018 and 019): each gate is cloned, as an ICGx5, once for every group of at
-most 24 of its registers within 45 um of half perimeter, each clone stands at the centre of its
-group and drives it with no buffer between, the free registers get a BUFx8 leaf for each such
-group, the builder builds the tree to these 396 pins, and the scan chains are stitched again
-in clock order. Its tile signs off with 206 ps of insertion at SS and 1,257 hold buffers (run
-019), but its beat gate's enable from ``snd_valid`` misses setup by 8.5 ps in flat timing (run
-018): the gate's clock pin is one ICG ahead of the registers against which the input budget
-counts.
+The tile's own tree is built through its clock gates (``flow/tile/cts_groups.tcl`` and
+``flow/tile/clock_groups.tcl``, runs 018 to 021). Each gate is cloned, as an ICGx5, once for
+every group of at most 16 of its registers within 45 um of half perimeter; each clone stands at
+the centre of its group and drives it with no buffer between, so the group's size sets the
+clock slew (groups of 24 read up to 64.37 ps at TT, run 020). The free registers get a BUFx8
+leaf for each such group. The tree builder builds the tree from the pin to these 712 pins with a
+BUFx16f root over BUFx12f and BUFx16f, and the scan chains are stitched again in clock order,
+group after group, so that few scan links cross between branches. Its registers see the clock
+186.2 ps after the pin at SS (run 021), and the tile carries 1,433 hold buffers; that tile
+misses the static IR drop (0.38% against 0.3%, section IR budget), so it is not signed off. The beat gate's
+clock pin is one ICG ahead of the registers against which the input budget counts, so its
+enable from ``snd_valid`` has about 45 ps less than a register input. The tile therefore takes
+``snd_valid``'s hold delay itself, on the branches to its registers behind the fork to the
+enable (section Tile port budgets), and the top adds none ahead of the pin: with hold buffers
+there, flat timing missed that enable's setup by 8.5 ps (run 018). Release 1.0's tree, the
+builder's from the pin to the 162 gates with two or three buffer levels below each (272 ps at
+SS and 7,532 hold buffers, run 017), is kept as ``make TILE_TREE=stock``.
 
 The band's registers must see the clock 25 ps before its tile's registers, which see it at the
 ICG's output plus the tile's insertion delay from its Liberty view. The cluster inputs' budget
@@ -228,8 +233,9 @@ Insertion delay
   650 to 800 ps is out of reach while the tile's own tree takes 272 ps: the figure chosen is
   the tile's insertion plus the trunk, with no pad on the trunk. Run 017, the release run,
   measured 550 ps at the top's port registers and 527 to 599 ps at the registers of both
-  levels, flat, at SS. On the grouped tile tree (206 ps), run 018's top measured 474.6 ps at
-  its port registers at SS; that unit is not signed off.
+  levels, flat, at SS. On the grouped tile tree the top measured 474.6 ps at its port
+  registers at SS in run 018 (tile 206 ps) and 461.2 ps in run 021 (tile 186.2 ps); neither
+  unit is signed off.
 
 The register that drives a tile's ICG enable is on the band's tree, so it is clocked about one
 tile insertion delay after the ICG, and the gating check keeps the rest of the period.
@@ -296,6 +302,13 @@ Tile pins                             Budget   Outside the tile
 ``rcv_ready``, ``cfg_rule``,          180 ps   clock-to-output of a band register directly
 ``drain``, ``rst_n`` inputs                    above, and wire
 ===================================== ======== ===============================================
+
+The minimum delay outside the tile is 0 on every input but ``snd_valid``, which may arrive
+30 ps before the mean clock arrival. In the top's view the tile's timing model needed up to
+17.7 ps more hold at FF on ``snd_valid`` than the tile's own timing gave (run 018), and the
+top's hold repair adds 10 ps of margin; the tile takes both, behind the fork to its beat gate's
+enable. The nets from the ``snd_valid`` pins to their port buffers are held from repair, since
+hold repair otherwise put the delay ahead of the fork.
 
 Power grid
 ----------

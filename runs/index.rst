@@ -71,4 +71,14 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 018   flat timing, func SS (groups) 53d41c8     -8.5     -55.1    +20.8   n/a        n/a     n/a
 019   tile, sign-off (groups)       d7fd2b0     +7.6     0        +5.5    0          0       4,393 um2
 019   top, routed ECO (groups)      d7fd2b0     +25.0    0        +7.8    0          0       n/a
+020   tile, clock tree (groups)     e15a933     +1.7     0        n/a     n/a        n/a     n/a
+020   tile, sign-off (groups)       da9a540     +12.9    0        +8.1    0          0       4,395 um2
+020   top, sign-off (groups)        da9a540     +36.8    0        +5.2    0          0       4,131 um2
+020   flat timing, func SS (groups) da9a540     +10.8    0        +25.3   n/a        n/a     n/a
+020   tile, ECO (groups)            35fb4bf     -6.1     -33.4    +5.6    0          0       n/a
+021   tile, global route            5b10177     +14.6    0        +10.0   0          n/a     n/a
+021   tile, sign-off                5b10177     +21.0    0        +6.8    0          0       4,514 um2
+021   top, final pass, routed       5b10177     +33.1    0        +8.0    0          0       n/a
+021   top, sign-off                 5b10177     +33.1    0        +8.0    0          0       4,161 um2
+021   flat timing, func SS          5b10177     +13.5    0        +24.9   n/a        n/a     n/a
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============

@@ -11,8 +11,13 @@ isolation clamps and a registered output slice per tile. The target is ASAP7 at 
 **Release 1.0 is signed off.** One `make signoff` from a clean checkout of commit `d5ffb63`
 (tag `v1.0`, run 017) built both levels to GDS and gave `SIGNOFF PASS` for the tile (27
 passed) and the top (29 passed), and every own check passed, flat timing across both levels
-among them. `signoff/pending` is empty. Both levels stay over the specification's cell
-estimates (below, under Status).
+among them. Both levels stay over the specification's cell estimates (below, under Status).
+Since then `make` builds the tile on a new clock tree by default, and that design is **not
+signed off**: its one clean `make signoff` (run 021, commit `5b10177`) failed the tile's static
+IR drop (0.32% on VDD and 0.38% on VSS against 0.3%), and with it the top's `levels` check,
+which reads the tile's verdict; every other sign-off check of both levels and every own check
+passed, flat timing among them. The miss is in `signoff/pending`; release 1.0 is rebuilt from
+tag `v1.0`.
 
 ![Routed top, 1000.5 x 83.4 um: the eight tiles (grey) under the band of output slices, clamps and clock gates, the register port and sequencer at the west end](runs/img/sgu_top_final.png)
 
@@ -61,13 +66,12 @@ reset, crossings, power cycle, VT share, floorplan, the drain test). `make hando
 views of run 017 (28 files, `GDS MERGE PASS`, `UNCLAMPED CROSSINGS PASS`) and `make
 check-handoff-timing` passed (240 figures, largest difference 0.70 ps).
 
-`signoff/pending` is empty. What stays open is not a sign-off limit, and is listed under
-Status: the cell counts against the specification's estimates, and the tile's clock tree
-against the aims that were set for it (under 200 ps of insertion and about 2,000 hold buffers).
-Commits after `d5ffb63` change the README, the documents in `doc/` and the run records with
-their pictures, and add a second tile clock tree that `make` builds only when asked (`make
-TILE_TREE=groups`, runs 018 and 019); without it `make` runs the stages of release 1.0 on the
-same scripts, and the instance classes count the new tree's cells as clock cells.
+What stayed open at release 1.0 was not a sign-off limit: the cell counts against the
+specification's estimates, and the tile's clock tree against the aims that were set for it
+(under 200 ps of insertion and about 2,000 hold buffers). Commits after `d5ffb63` make the
+grouped tile clock tree the default and change the tile's SDC (`snd_valid`'s minimum input
+delay), the tile's repair margins and the top's final pass; `make TILE_TREE=stock` still builds
+the stock tile tree, but on those later scripts, so release 1.0 itself is built from the tag.
 
 ## RTL freeze
 
@@ -103,20 +107,22 @@ Open:
   about 15,000, so the unit sits at 277,464 against about 215,000; 62,722 of them are hold
   buffers (7,532 a tile, 2,466 in the top). No function is padded or cut to meet the estimate.
 - The released tile's clock tree misses its aims: 272 ps of insertion at SS (aim under
-  200 ps) and 7,532 hold buffers (aim about 2,000). Two trees built through the clock gates
-  were tried. Run 012's cut the hold buffers to 767 but failed the tile's port skew (49.5 ps
-  against 45.45), and its branch was lost. The second, in the flow as `make TILE_TREE=groups`
-  (record `runs/018-tile-clock-groups.rst`), clones each gate for every group of at most 24 of
-  its registers and stitches the scan chains in clock order: in run 019, a `make signoff` from
-  a clean checkout of commit `d7fd2b0` with that tree as default, the tile signs off with
-  206.1 ps of insertion at SS, 20.2 ps of port skew, 57.4 ps of clock slew (limit 60) and
-  1,257 hold buffers, 24,338 placed instances against about 25,000. The unit on it is not
-  signed off: in run 018 its top passed its own sign-off (28 checks; 474.6 ps of insertion at
-  SS against 550) but flat timing missed setup by 8.5 ps, from `snd_valid` into the enable of
-  the tile's beat clock gate, which the tile's view reads 44.4 ps better than flat timing; in
-  run 019 the top's final pass stopped on a router error (GRT-0703) when it sized a tile
-  input's port buffer. Its unit would hold about 226,000 placed instances (run 018). It is not
-  released, and `make` builds release 1.0's tree.
+  200 ps) and 7,532 hold buffers (aim about 2,000). Run 012's tree through the clock gates cut
+  the hold buffers to 767 but failed the tile's port skew, and its branch was lost. The grouped
+  tree (records `runs/018-tile-clock-groups.rst` and `runs/021-grouped-tree.rst`), now the
+  default, clones each gate for every group of at most 16 of its registers, hangs the free
+  registers on leaf buffers, builds a BUFx16f tree to those 712 pins and stitches the scan
+  chains in clock order. In run 021, one `make signoff` from a clean checkout of `5b10177`,
+  its tile has 186.2 ps of insertion at SS, 13.8 ps of port skew, 34.1 ps of clock slew and
+  1,433 hold buffers in 24,782 placed instances, and passes every sign-off check but `ir`:
+  VDD 0.32% and VSS 0.38% against 0.3%, at the tree's level-3 BUFx16f buffers (about 31 uW
+  each; the tile draws 8.70 mW, against 7.69 mW with groups of 24 in run 020). The top on it
+  passes every check but `levels` (setup +33.1 ps, hold +8.0 ps, 461.2 ps of clock latency at SS against 550,
+  port skew 38.5 ps), flat timing passes (+13.5 ps of setup, +6.8 ps of hold), and the unit
+  holds 230,443 placed instances (8 x 24,782 + 32,187) against 277,464 in release 1.0 and about
+  215,000. Three trials of the tile alone after run 021 (record) pass the drop: groups of 20
+  with 192.6 ps of insertion but 1.7 ps of hold, and BUFx12 or BUFx12f trees at 0.21 to 0.22%
+  with 202 to 217 ps; none is in the flow yet.
 - Known weaknesses: the tile's Liberty views hold no on-chip variation of the tile's own paths
   (the top derates the model's delay arcs, not its check arcs), which the top's view reads
   about 29 ps of setup and 5 ps of hold too well on the lane-0 `snd_valid` paths (run 016);
@@ -140,7 +146,7 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
     make signoff           # both levels to GDS, signoff run on each, then the own checks
     make tile-gds          # the tile from synthesis to GDS (tile-place, tile-cts, ... on the way)
     make tile-views        # the tile's LEF and Liberty of each corner, one corner a session
-    make TILE_TREE=groups tile-gds   # the tile on the grouped clock tree (runs 018 and 019), not released
+    make TILE_TREE=stock tile-gds    # the tile on the stock clock tree of release 1.0 (on today's scripts)
     make top-gds           # the top to GDS, with the tile's views and GDS
     make check-flat-timing check-crossings check-vt-share check-scan-shift check-power-cycle
     make check-drain-iso check-clock-levels
@@ -157,7 +163,7 @@ own checks, which took 44 minutes, the scan shift 23 of them: 2 h 09 min for `ma
 tile's flow through global placement with the floorplan and scan check
 (`scripts/check_floorplan.py`), `signoff run --early` on the tile's placed database and the
 top's synthesized netlist, and the four-state reset simulation. On a clean clone of commit
-`d5ffb63` it took 10.9 minutes on this machine, beside other runs.
+`c66a51f` it took 13.0 minutes on this machine, beside other runs.
 
 Build results go to `build/`, which may be a link to a cache folder; `make` rebuilds
 everything from committed files.
