@@ -1,5 +1,5 @@
 Runs 020 and 021: the grouped tile clock tree in a clean make signoff (not released)
-===================================================================================
+====================================================================================
 
 Runs 018 and 019 left the grouped tile clock tree (``flow/tile/cts_groups.tcl`` and
 ``flow/tile/clock_groups.tcl``) with a signed-off tile and an unsigned unit: flat setup missed
@@ -97,7 +97,7 @@ Its own checks passed scan shift and flat timing: ``func`` at SS setup +10.8 ps,
 +5.2 ps in every mode, so the beat gate's enable no longer binds across the levels.
 
 Run 021: one make signoff from a clean checkout of ``5b10177``
--------------------------------------------------------------
+--------------------------------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` on a fresh clone of commit
 ``5b10177``, with ``build`` a link to an empty folder under ``/var/cache``, started at 19:00:46
