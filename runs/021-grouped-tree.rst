@@ -78,8 +78,10 @@ Run 020's first build, commit ``da9a540``:
 =========================================== =============== ===============
 Figure                                      Tile            Top
 =========================================== =============== ===============
-Clock tree, placement estimate              396 pins, mean  hold buffers on
-                                            194.5 ps at SS  ``snd_valid``: 0
+Clock tree, placement estimate              396 pins, mean  0 hold buffers
+                                            194.5 ps at SS  ahead of
+                                                            ``snd_valid``
+                                                            (global route)
 Setup and hold after global route repair    +10.3, +10.0 ps +7.2, +9.2 ps
 Setup and hold, routed                      +13.4, +6.3 ps  +37.0, -11.6 ps
 Setup and hold after the ECO (and final     +12.9, +8.1 ps  +36.6, +5.2 ps
