@@ -221,8 +221,8 @@ Trials of the tile alone after run 021
 
 To find a tree that keeps the insertion under 200 ps and the drop under 0.3%, three tiles were
 built to GDS from fresh clones of ``c66a51f``, each with one change to the tree and otherwise
-run 021's scripts, beside run 021 on 2 or 3 threads (so their figures are not those of 8
-threads), and judged by ``signoff run signoff/sgu_tile.toml --only power,ir,clocks,slack``:
+run 021's scripts, beside run 021 on 2 or 3 threads, and judged by ``signoff run
+signoff/sgu_tile.toml --only power,ir,clocks,slack``:
 
 =================================== =============== =============== =============== ===============
 Figure (sign-off, tile alone)       Run 021:        Groups of 20,   Groups of 16,   Groups of 16,
@@ -244,9 +244,15 @@ Placed instances, taps aside        24,782          24,767          24,875      
 Each of the three passes the four checks that it ran. Groups of 20 are the only one under
 200 ps, but its hold slack is 1.7 ps (2.2 ps in the flow's own reading after the ECO, whose
 hold repair aims at 10 ps), where flat timing has read hold inside a tile 4 to 6 ps worse than
-the tile alone. The ECO's setup sizing now follows its hold repair; whether it took the hold
-slack down there was not read. The trees of
+the tile alone. A fourth build after run 021, groups of 20 on 8 threads from a fresh clone of
+``9ffc7bf`` with a second hold repair added after the ECO's setup sizing, gave the same figures
+to the last digit as the build of groups of 20 on 3 threads: that repair found nothing under
+its margin, and the hold fell from +7.0 ps on the routed tile to +2.2 ps (flow's reading) when
+the ECO, after repairing 33 endpoints to its 10 ps margin on the wires it could estimate,
+routed every net again. Its sign-off run failed ``ir`` only on the pending row, which had
+nothing under it. The loss is in the ECO's full reroute, not in its setup sizing. The trees of
 BUFx12 and BUFx12f spread the clock's current over more and smaller buffers and keep the drop
-near 0.2%, for 9 to 26 ps more insertion. None of them has been built into a unit; the next
-step is groups of 20, with the hold after the ECO's setup sizing read and repaired if it
-falls, in one ``make signoff`` from a clean checkout.
+near 0.2%, at 202.3 and 217.4 ps of insertion. None of them has been built into a unit; the next
+step is groups of 20, with the ECO's hold margin raised to cover its full reroute (or its
+reroute kept to the changed nets, as the top's is), in one ``make signoff`` from a clean
+checkout.

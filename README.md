@@ -163,7 +163,7 @@ own checks, which took 44 minutes, the scan shift 23 of them: 2 h 09 min for `ma
 tile's flow through global placement with the floorplan and scan check
 (`scripts/check_floorplan.py`), `signoff run --early` on the tile's placed database and the
 top's synthesized netlist, and the four-state reset simulation. On a clean clone of commit
-`c66a51f` it took 13.0 minutes on this machine, beside other runs.
+`9ffc7bf` it took 11.6 minutes on this machine, beside another run.
 
 Build results go to `build/`, which may be a link to a cache folder; `make` rebuilds
 everything from committed files.
