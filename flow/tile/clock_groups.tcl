@@ -10,7 +10,11 @@
 # placement estimate the tree then had 712 pins and a mean arrival of 194.0 ps
 # at SS, against 396 and 194.5 ps with 24, and 25,744 instances after repair
 # against 25,328 (run 020). 20 gave 601 pins and 25,707 instances.
-set group_size 16
+# With 16, the routed tile failed static IR drop (run 021: VDD 0.32%, VSS
+# 0.38%, limit 0.3%) at the level-3 BUFx16f buffers that the larger tree
+# needed; with 20, a copy of that build's flow from the tree on read 0.25% and
+# 0.26%, 187.7 ps of mean insertion at SS and 45.4 ps of clock slew at TT.
+set group_size 20
 set group_span 45.0
 set gate_master ICGx5_ASAP7_75t_L
 set leaf_master BUFx8_ASAP7_75t_L

@@ -27,7 +27,10 @@ report_slack $channel "routed"
 # repair neither adds nor resizes are locked around legalization, so only the
 # new and resized ones move. An incremental global route of the touched nets
 # found no guides to restore, so every signal wire is removed and the design
-# is routed again from its new guides. Routed again, a net of 76 loads came
+# is routed again from its new guides. The clock nets keep their routes: on a
+# copy of a routed tile (groups of 20 registers), routing them again moved the
+# registers' arrivals and left hold at +2.2 ps after a repair to 10 ps, and
+# with the clock routes kept it left +5.3 ps (+6.0 ps at sign-off). Routed again, a net of 76 loads came
 # out 18% slower at sign-off, above the 320 ps limit, so slew is repaired
 # here with 20% of margin.
 remove_fillers
@@ -68,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 puts $channel "buffers added: $added"
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
