@@ -195,15 +195,19 @@ tree builder builds the local trees. Every path between a band and its tile ther
 the clock down to the leaf, and only the branches below it differ.
 
 The tile's own tree is built through its clock gates (``flow/tile/cts_groups.tcl`` and
-``flow/tile/clock_groups.tcl``, runs 018 to 021). Each gate is cloned, as an ICGx5, once for
-every group of at most 16 of its registers within 45 um of half perimeter; each clone stands at
+``flow/tile/clock_groups.tcl``, runs 018 to 022). Each gate is cloned, as an ICGx5, once for
+every group of at most 20 of its registers within 45 um of half perimeter; each clone stands at
 the centre of its group and drives it with no buffer between, so the group's size sets the
-clock slew (groups of 24 read up to 64.37 ps at TT, run 020). The free registers get a BUFx8
-leaf for each such group. The tree builder builds the tree from the pin to these 712 pins with a
-BUFx16f root over BUFx12f and BUFx16f, and the scan chains are stitched again in clock order,
-group after group, so that few scan links cross between branches. Its registers see the clock
-186.2 ps after the pin at SS (run 021), and the tile carries 1,433 hold buffers; that tile
-misses the static IR drop (0.38% against 0.3%, section IR budget), so it is not signed off. The beat gate's
+clock slew (groups of 24 read up to 64.37 ps at TT, run 020; groups of 20 read 45.4 ps, run
+022). The free registers get a BUFx8 leaf for each such group. The tree builder builds the
+tree from the pin to these 601 pins with a BUFx16f root over BUFx12f and BUFx16f, and the scan
+chains are stitched again in clock order, group after group, so that few scan links cross
+between branches. Groups of at most 16 gave 712 pins, a larger tree whose level-3 BUFx16f
+buffers missed the static IR drop (0.38% against 0.3%, run 021). Its registers see the clock
+187.7 ps after the pin at SS, 139.5 ps at TT and 112.9 ps at FF (run 022), and the tile
+carries 1,551 hold buffers. The tile's final repair routes every signal net again but keeps
+the clock nets' routes, so that the registers' arrivals stay those on which hold was
+repaired. The beat gate's
 clock pin is one ICG ahead of the registers against which the input budget counts, so its
 enable from ``snd_valid`` has about 45 ps less than a register input. The tile therefore takes
 ``snd_valid``'s hold delay itself, on the branches to its registers behind the fork to the

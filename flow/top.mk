@@ -129,11 +129,29 @@ $(TOP_DIR)/6_eco_route.odb: $(TOP_DIR)/6_eco_route.inputs
 	rm -f $(TOP_DIR)/reports/6_eco_route_retries.txt
 	$(call top_eco_route,6_eco.odb,6_eco_route)
 
+# fast-corner Liberty for the shift-mode session on the final wires
+# OpenSTA passes no clock edge through an ICG whose arc condition holds SE at
+# 1, so in the shift modes the registers behind the clock gates go untimed and
+# the port budgets' reference register is picked from the others. This copy
+# drops that condition, the ICG arcs' only one, so that the gated registers
+# are timed in the shift modes as in the functional mode. A SEQ file without
+# the condition stops the build.
+SHIFT_LIB_DIR := $(LIB_DIR)_shift
+SHIFT_LIB_FILES := $(filter %_FF_nldm_211120.lib %_FF_nldm_220122.lib %_FF_nldm_220123.lib,$(LIB_FILES))
+ICG_CONDITION := when : "(ENA) + (!ENA \* SE)";
+$(SHIFT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/$(ICG_CONDITION)/d' $< > $@.tmp
+	if [[ $* == *SEQ* ]] && ! grep -q '$(ICG_CONDITION)' $<; then echo "$<: no ICG arc condition"; exit 1; fi
+	if grep -q '$(ICG_CONDITION)' $@.tmp; then echo "$@: an ICG arc condition is left"; exit 1; fi
+	mv $@.tmp $@
+
 # slew, capacitance and setup once more on the routed ECO's extracted wires;
-# when that changes nothing, the routed ECO is final
+# when that changes nothing, the routed ECO is final. Then hold in the shift
+# mode on the final wires, with the gated registers timed
 TOP_ECO_FILES := odb def v spef
 TOP_ECO_REPORTS := .txt .paths .hold .electrical _drc.rpt
-$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_eco_route.odb flow/top/eco_final.tcl flow/top/eco_route.tcl flow/top/reroute.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) FORCE
+$(TOP_DIR)/6_final.inputs: $(TOP_DIR)/6_eco_route.odb flow/top/eco_final.tcl flow/top/shift_final.tcl flow/top/eco_route.tcl flow/top/reroute.tcl flow/top/corners.tcl flow/top/crossings.tcl $(TOP_SDC) $(TOP_COMMON) $(addprefix $(SHIFT_LIB_DIR)/,$(SHIFT_LIB_FILES)) FORCE
 	$(call stamp,$(call top_tile_hash,$(TOP_TILE_LIBS)))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
@@ -145,6 +163,11 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.inputs
 	    for ext in $(TOP_ECO_FILES); do mv $(TOP_DIR)/6_final.$$ext.tmp $(TOP_DIR)/6_final.$$ext; done; \
 	  else \
 	    $(call top_eco_route,6_eco_final.odb,6_final); \
+	  fi
+	LIB_DIR=$(SHIFT_LIB_DIR) $(TOP_OPENROAD) flow/top/shift_final.tcl 2>&1 | tee $(TOP_LOG)/6_shift_final.log; \
+	  status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || [ $$status -eq 4 ] || exit $$status; \
+	  if [ $$status -eq 4 ]; then \
+	    $(call top_eco_route,6_shift_final.odb,6_final); \
 	  fi
 
 # The tile's own GDS goes in by cell name, with its LEF for the DEF's reader.
