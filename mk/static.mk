@@ -23,10 +23,13 @@ define expect_failure
 	echo "fault detected as expected"
 endef
 
-# flat timing, four modes at SS and FF
-check-flat-timing: $(addprefix $(LIB_DIR)/,$(LIB_FILES))
+# flat timing, four modes at SS and FF; the shift modes read Liberty without
+# the ICG arcs' condition, as the top's shift-mode stage on the final wires does
+STATIC_SHIFT_LIBS = $(addprefix $(SHIFT_LIB_DIR)/,$(filter %_SS_nldm_211120.lib %_SS_nldm_220122.lib %_SS_nldm_220123.lib,$(LIB_FILES)) $(SHIFT_LIB_FILES))
+check-flat-timing: $(addprefix $(LIB_DIR)/,$(LIB_FILES)) $(STATIC_SHIFT_LIBS)
 	python3 scripts/flat_timing.py $(STATIC_NETLISTS) --top-spef $(STATIC_TOP_SPEF) \
-	  --tile-spef $(STATIC_TILE_SPEF) --lib-dir $(LIB_DIR) --jobs $(STATIC_JOBS) --out $(STATIC_DIR)/flat_timing
+	  --tile-spef $(STATIC_TILE_SPEF) --lib-dir $(LIB_DIR) --shift-lib-dir $(SHIFT_LIB_DIR) \
+	  --jobs $(STATIC_JOBS) --out $(STATIC_DIR)/flat_timing
 
 # One session carries two faults: an SDC pin that matches nothing, and a tile
 # SPEF without ten of its nets. A missing SPEF must stop the check before sta.
@@ -38,6 +41,11 @@ check-flat-timing-fault: $(addprefix $(LIB_DIR)/,$(LIB_FILES))
 	  --tile-spef $(STATIC_FAULTS)/sgu_tile_dropped.spef --lib-dir $(LIB_DIR) \
 	  --modes tests/faults/flat_timing_unmatched.sdc --corners FF --out $(STATIC_FAULTS)/flat_timing,\
 	  $(STATIC_FAULTS)/flat_timing.out)
+	$(call expect_failure,2,"still holds the ICG arc condition",\
+	  python3 scripts/flat_timing.py $(STATIC_NETLISTS) --top-spef $(STATIC_TOP_SPEF) \
+	  --tile-spef $(STATIC_TILE_SPEF) --lib-dir $(LIB_DIR) --shift-lib-dir $(LIB_DIR) --modes shift \
+	  --corners FF --out $(STATIC_FAULTS)/flat_timing_conditioned,\
+	  $(STATIC_FAULTS)/flat_timing_conditioned.out)
 	$(call expect_failure,2,"missing" "no_such.spef",\
 	  python3 scripts/flat_timing.py $(STATIC_NETLISTS) --top-spef $(STATIC_FAULTS)/no_such.spef \
 	  --tile-spef $(STATIC_TILE_SPEF) --lib-dir $(LIB_DIR) --out $(STATIC_FAULTS)/flat_timing_missing,\

@@ -79,6 +79,27 @@ def corner_libraries(lib_dir, corner):
     return found
 
 
+# The kit's ICG arcs from CLK to GCLK hold this condition. With SE held at 1,
+# as the shift modes hold scan_en, OpenSTA passes no clock edge through them,
+# so the registers behind the clock gates go untimed and the port budgets'
+# reference register is picked from the others. The shift modes therefore
+# read Liberty without it (flow/top.mk, SHIFT_LIB_DIR). Flat, the reference is
+# the register nearest the mean of both levels' registers, so it is not the
+# top's sign-off's in any case: on run 022's final netlists the shift mode at
+# FF read +6.0 ps of hold with the kit's Liberty and +7.1 ps with this one,
+# where the top's sign-off, with the tiles as their views, read -3.4 ps.
+ICG_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def session_lib_dir(args, mode_name):
+    return args.shift_lib_dir if mode_name.startswith("shift") else args.lib_dir
+
+
+def holds_icg_condition(path):
+    with open(path) as liberty:
+        return any(ICG_CONDITION in line for line in liberty)
+
+
 def mode_sdc(mode):
     if mode.endswith(".sdc"):
         return os.path.abspath(mode), os.path.splitext(os.path.basename(mode))[0]
@@ -104,7 +125,7 @@ def run_session(args, mode, corner):
     sdc, name = mode_sdc(mode)
     stem = os.path.join(args.out, f"{name}_{corner}")
     files = {
-        "libs": " ".join(tcl_word(lib) for lib in corner_libraries(args.lib_dir, corner)),
+        "libs": " ".join(tcl_word(lib) for lib in corner_libraries(session_lib_dir(args, name), corner)),
         "tile_netlist": tcl_word(args.tile_netlist),
         "top_netlist": tcl_word(args.top_netlist),
         "top": args.top,
@@ -224,6 +245,8 @@ def main():
     parser.add_argument("--tile", default="sgu_tile")
     parser.add_argument("--tile-count", type=int, default=8)
     parser.add_argument("--lib-dir", default=os.environ.get("LIB_DIR", "build/lib/asap7"))
+    parser.add_argument("--shift-lib-dir", default=os.environ.get("SHIFT_LIB_DIR", "build/lib/asap7_shift"),
+                        help="Liberty for the shift modes, without the ICG arcs' condition")
     parser.add_argument("--modes", nargs="+", default=["func", "func_off", "shift", "shift_off"],
                         help="mode names under constraints/sgu_top, or SDC files")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -234,14 +257,25 @@ def main():
     parser.add_argument("--out", default="build/own/static/flat_timing")
     args = parser.parse_args()
 
-    for name in ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "lib_dir", "out"):
+    for name in ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "lib_dir", "shift_lib_dir", "out"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
     missing = [path for path in (args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef)
                if not os.path.isfile(path)]
     missing += [sdc for sdc, _ in map(mode_sdc, args.modes) if not os.path.isfile(sdc)]
     # five families in each of three flavours
-    missing += [f"Liberty of corner {corner} in {args.lib_dir}" for corner in args.corners
-                if len(corner_libraries(args.lib_dir, corner)) != 15]
+    lib_dirs = sorted({session_lib_dir(args, mode_sdc(mode)[1]) for mode in args.modes})
+    missing += [f"Liberty of corner {corner} in {lib_dir}" for lib_dir in lib_dirs for corner in args.corners
+                if len(corner_libraries(lib_dir, corner)) != 15]
+    if missing:
+        print("error: missing " + ", ".join(missing), file=sys.stderr)
+        return 2
+    if any(mode_sdc(mode)[1].startswith("shift") for mode in args.modes):
+        conditioned = [lib for corner in args.corners for lib in corner_libraries(args.shift_lib_dir, corner)
+                       if holds_icg_condition(lib)]
+        if conditioned:
+            print("error: the shift modes' Liberty still holds the ICG arc condition in "
+                  + ", ".join(conditioned), file=sys.stderr)
+            return 2
     if missing:
         print("error: missing " + ", ".join(missing), file=sys.stderr)
         return 2
