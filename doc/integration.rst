@@ -93,13 +93,14 @@ Clock at the pin
 ~~~~~~~~~~~~~~~~
 
 ``clk`` enters the top on the north edge between tiles 3 and 4 and drives the trunk's root
-buffer only. In run 017, the release run, the top's registers saw it 550 ps after the pin at
-SS, 414 ps at TT and 334 ps at FF (mean of the port registers), and the registers of both
-levels, flat, 527 to 599 ps after it at SS. The unit's timing models count their setup, hold
+buffer only. In run 023, the signed-off design of main, the top's registers saw it 467.6 ps
+after the pin at SS, 354.0 ps at TT and 287.9 ps at FF (mean of the port registers), and the
+registers of both levels, flat, 444.2 to 516.7 ps after it at SS (release 1.0, run 017: 550,
+414 and 334 ps, and 527 to 599 ps). The unit's timing models count their setup, hold
 and clock-to-output arcs from the ``clk`` pin, so these delays are in them: the chip's tree
 balances the unit as one sink whose port registers sit at those latencies, and the clusters'
 port registers should see the clock at the same time. ``reg_clk`` reaches the register
-port's flip-flops 125 ps after its pin at SS and 72 ps at FF. The source latency at the pin is
+port's flip-flops 124.7 ps after its pin at SS and 71.7 ps at FF (run 023). The source latency at the pin is
 the chip's; the port budgets below assume the clusters' clock equals the unit's at its port
 registers.
 
@@ -130,7 +131,7 @@ Chains       Clock     Length   Where
 35           reg_clk   128      the register port, ending on the crossing's request register
 ============ ========= ======== ==========================================================
 
-The top's chain lengths are those of run 017 (``build/sgu_top/reports/5_scan.txt``). In test
+The top's chain lengths are those of runs 017 and 023 (``build/sgu_top/reports/5_scan.txt``). In test
 mode the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` directly, so the tester drives
 both resets; the flow repairs their removal and hold in the shift modes.
 
@@ -251,19 +252,21 @@ voltage files of the last sign-off into ``build/handoff/ir``, one picture a net 
 point marked and the tile outlines drawn, and lists the worst point of each net in
 ``worst.txt`` there.
 
-Run 017, the release run, gave at the workload's power (77.9 mW with the tiles at TT):
+Run 023, the signed-off design of main, gave at the workload's power (76.6 mW with the tiles
+at TT):
 
 ======= ======= ============================ ========================================
 Level   Net     Worst drop                   Where
 ======= ======= ============================ ========================================
-top     VDD     6.95 mV, 0.99% (limit 2.1%)  (968.3, 78.0) um, band 7's slice clock
-top     VDD_SG  7.07 mV, 1.01% (limit 2.1%)  (216.9, 36.8) um, tile 1's supply pin
-top     VSS     5.37 mV, 0.77% (limit 2.1%)  (445.1, 72.9) um, band 3's register clock
-tile    VDD     1.68 mV, 0.24% (limit 0.3%)  (36.9, 42.4) um in the tile
-tile    VSS     1.73 mV, 0.25% (limit 0.3%)  (40.7, 28.6) um in the tile
+top     VDD     6.89 mV, 0.98% (limit 2.1%)  (967.7, 78.6) um, band 7's slice clock
+top     VDD_SG  6.88 mV, 0.98% (limit 2.1%)  (216.9, 36.8) um, tile 1's supply pin
+top     VSS     4.62 mV, 0.66% (limit 2.1%)  (833.9, 72.9) um, band 6's register clock
+tile    VDD     1.76 mV, 0.25% (limit 0.3%)  (80.1, 17.6) um in the tile, a clock leaf
+tile    VSS     1.81 mV, 0.26% (limit 0.3%)  (15.1, 25.9) um in the tile, a level-3
+                                             clock buffer
 ======= ======= ============================ ========================================
 
 The worst path from a bump to a tile's cell is VDD_SG at the top plus the tile's own share,
-1.01% + 0.24% = 1.25% at the workload's power. Static drop is linear in current, so at 1.25
-times that power it is about 1.6%, against the specification's 3%. The pictures are
-``runs/img/ir_sgu_top_VDD.png``, ``ir_sgu_top_VDD_SG.png`` and ``ir_sgu_top_VSS.png``.
+0.98% + 0.25% = 1.23% at the workload's power (release 1.0, run 017: 1.01% + 0.24%). Static
+drop is linear in current, so at 1.25 times that power it is about 1.5%, against the
+specification's 3%. The pictures are ``runs/img/ir_sgu_top_VDD.png``, ``ir_sgu_top_VDD_SG.png`` and ``ir_sgu_top_VSS.png``.

@@ -238,8 +238,10 @@ Insertion delay
   the tile's insertion plus the trunk, with no pad on the trunk. Run 017, the release run,
   measured 550 ps at the top's port registers and 527 to 599 ps at the registers of both
   levels, flat, at SS. On the grouped tile tree the top measured 474.6 ps at its port
-  registers at SS in run 018 (tile 206 ps) and 461.2 ps in run 021 (tile 186.2 ps); neither
-  unit is signed off.
+  registers at SS in run 018 (tile 206 ps), 461.2 ps in run 021 (tile 186.2 ps) and
+  467.6 ps in run 022 (tile 187.7 ps), with the registers of both levels 444.2 to 516.7 ps
+  after the pin, flat; the grouped tree thus takes the tiles' registers about 85 ps earlier
+  than release 1.0's.
 
 The register that drives a tile's ICG enable is on the band's tree, so it is clocked about one
 tile insertion delay after the ICG, and the gating check keeps the rest of the period.

@@ -29,7 +29,7 @@ both levels. The tile's figures equal run 013's to the last digit (same RTL, flo
 the top's differ from run 015's only by run 016's change to the final pass. The picture is this
 run's top.
 
-.. image:: img/sgu_top_final.png
+.. image:: img/sgu_top_run017.png
 
 Tile
 ----
@@ -148,7 +148,7 @@ Hand-off
 After the run, in the same build folder: ``make handoff`` (28 files in the manifest, ``GDS
 MERGE PASS``, ``UNCLAMPED CROSSINGS PASS``), ``make check-handoff-timing`` (``240 figures
 compared, largest difference -0.70 ps (SS rcv_data[2047] output rise)``, ``HANDOFF TIMING
-PASS``), ``make ir-maps`` (pictures ``runs/img/ir_*.png``; worst points below) and ``make
+PASS``), ``make ir-maps`` (worst points below; the pictures in ``runs/img/ir_*.png`` are now run 023's) and ``make
 pictures``. The isolation report's summary and an excerpt are in ``runs/017-isolation.txt``.
 
 ::

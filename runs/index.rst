@@ -81,4 +81,10 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 021   top, final pass, routed       5b10177     +33.1    0        +8.0    0          0       n/a
 021   top, sign-off                 5b10177     +33.1    0        +8.0    0          0       4,161 um2
 021   flat timing, func SS          5b10177     +13.5    0        +24.9   n/a        n/a     n/a
+022   tile, global route            3f7e870     +14.5    0        +10.0   0          n/a     n/a
+022   tile, sign-off                3f7e870     +21.4    0        +6.0    0          0       4,481 um2
+022   top, final pass, routed       3f7e870     +25.0    0        +7.1    0          0       n/a
+022   top, sign-off                 3f7e870     +25.0    0        -3.4    0          0       4,134 um2
+023   top, shift stage, FF hold     209d09c     n/a      n/a      -3.4    n/a        n/a     n/a
+023   top, sign-off                 209d09c     +25.0    0        +7.0    0          0       4,134 um2
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============
