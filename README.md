@@ -93,7 +93,8 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Closed: both levels of main signed off in run 023 with every own check passing, and release
+Closed: both levels of main signed off in run 023 with every own check passing (`signoff/pending`
+is empty), and release
 1.0, both levels signed off in one clean `make signoff` (run 017). Also closed: the
 specification (`doc/`), the reference model and vectors, the RTL of both levels, the testbench
 with twelve runs, the constraints of every mode, the UPF, the flow to GDS for both levels with
