@@ -93,16 +93,16 @@ Clock at the pin
 ~~~~~~~~~~~~~~~~
 
 ``clk`` enters the top on the north edge between tiles 3 and 4 and drives the trunk's root
-buffer only. In run 023, the signed-off design of main, the top's registers saw it 467.6 ps
-after the pin at SS, 354.0 ps at TT and 287.9 ps at FF (mean of the port registers), and the
-registers of both levels, flat, 444.2 to 516.7 ps after it at SS (release 1.0, run 017: 550,
-414 and 334 ps, and 527 to 599 ps). The unit's timing models count their setup, hold
-and clock-to-output arcs from the ``clk`` pin, so these delays are in them: the chip's tree
-balances the unit as one sink whose port registers sit at those latencies, and the clusters'
-port registers should see the clock at the same time. ``reg_clk`` reaches the register
-port's flip-flops 124.7 ps after its pin at SS and 71.7 ps at FF (run 023). The source latency at the pin is
-the chip's; the port budgets below assume the clusters' clock equals the unit's at its port
-registers.
+buffer only. In run 024 (release 1.1), the top's registers saw it 467.6 ps after the pin at
+SS, 354.0 ps at TT and 287.9 ps at FF (mean of the port registers), and the registers of both
+levels, flat, 444.2 to 516.7 ps after it at SS (release 1.0, run 017: 550, 414 and 334 ps, and
+527 to 599 ps). The unit's timing models count their setup, hold and clock-to-output arcs
+from the ``clk`` pin, so these delays are in them: the chip's tree balances the unit as one
+sink whose port registers sit at those latencies, and the clusters' port registers should see
+the clock at the same time. ``reg_clk`` reaches the register port's flip-flops 124.7 ps after
+its pin at SS and 71.7 ps at FF (measured on run 023, whose netlists and parasitics run 024
+repeats). The source latency at the pin is the chip's; the port budgets below assume the
+clusters' clock equals the unit's at its port registers.
 
 Clusters
 --------
@@ -252,7 +252,7 @@ voltage files of the last sign-off into ``build/handoff/ir``, one picture a net 
 point marked and the tile outlines drawn, and lists the worst point of each net in
 ``worst.txt`` there.
 
-Run 023, the signed-off design of main, gave at the workload's power (76.6 mW with the tiles
+Run 024 (release 1.1) gave at the workload's power (76.6 mW with the tiles
 at TT):
 
 ======= ======= ============================ ========================================
@@ -269,4 +269,5 @@ tile    VSS     1.81 mV, 0.26% (limit 0.3%)  (15.1, 25.9) um in the tile, a leve
 The worst path from a bump to a tile's cell is VDD_SG at the top plus the tile's own share,
 0.98% + 0.25% = 1.23% at the workload's power (release 1.0, run 017: 1.01% + 0.24%). Static
 drop is linear in current, so at 1.25 times that power it is about 1.5%, against the
-specification's 3%. The pictures are ``runs/img/ir_sgu_top_VDD.png``, ``ir_sgu_top_VDD_SG.png`` and ``ir_sgu_top_VSS.png``.
+specification's 3%. The pictures are ``runs/img/ir_sgu_top_VDD.png``,
+``ir_sgu_top_VDD_SG.png`` and ``ir_sgu_top_VSS.png``.

@@ -87,4 +87,10 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 022   top, sign-off                 3f7e870     +25.0    0        -3.4    0          0       4,134 um2
 023   top, shift stage, FF hold     209d09c     n/a      n/a      -3.4    n/a        n/a     n/a
 023   top, sign-off                 209d09c     +25.0    0        +7.0    0          0       4,134 um2
+024   tile, global route (release)  e404e6a     +14.5    0        +10.0   0          n/a     n/a
+024   tile, sign-off (release 1.1)  e404e6a     +21.4    0        +6.0    0          0       4,481 um2
+024   top, global route (release)   e404e6a     +22.8    0        +9.2    0          n/a     n/a
+024   top, final pass, routed       e404e6a     +25.0    0        +7.1    0          0       n/a
+024   top, shift stage, FF hold     e404e6a     n/a      n/a      -3.4    n/a        n/a     n/a
+024   top, sign-off (release 1.1)   e404e6a     +25.0    0        +7.0    0          0       4,134 um2
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============
