@@ -46,7 +46,9 @@ Hold slack, FF (every mode)         +5.3 ps         +6.0 ps         0
 Insertion delay, SS / TT / FF       272 / 198 /     187.7 / 139.5 / n/a
                                     157 ps          112.9 ps
 Clock skew, SS                      53.1 ps         32.3 ps         n/a
+Clock skew, FF (flat, tile 0)       n/a             18.2 ps         n/a
 Port skew, SS                       27.2 ps         15.5 ps         45.45 ps
+Port skew, FF                       n/a             8.7 ps          45.45 ps
 Clock slew, TT                      23.7 ps         45.4 ps         60 ps
 Slew, SS                            251 ps          250 ps          320 ps
 Static drop, VDD / VSS              0.24% / 0.25%   0.25% / 0.26%   0.3%
@@ -71,6 +73,11 @@ Removal, shift modes, FF            +18.6 ps        +13.9 ps        0
 Insertion at port registers,        550 / 414 /     467.6 / 354.0 / n/a
 SS / TT / FF                        334 ps          287.9 ps
 Port skew, SS                       29.0 ps         35.8 ps         45.45 ps
+Port skew, FF                       n/a             28.4 ps         45.45 ps
+Registers of both levels, flat,     527 to 599 ps   444.2 to 516.7  n/a
+SS                                                  ps
+Registers of both levels, flat,     n/a             272.4 to 326.2  n/a
+FF                                                  ps
 Clock slew, TT                      46.5 ps         29.4 ps         60 ps
 Slew, SS                            294 ps          308 ps          320 ps
 Static drop, VDD / VDD_SG / VSS     0.99 / 1.01 /   0.98 / 0.98 /   2.1%
