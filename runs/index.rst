@@ -93,4 +93,6 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 024   top, final pass, routed       e404e6a     +25.0    0        +7.1    0          0       n/a
 024   top, shift stage, FF hold     e404e6a     n/a      n/a      -3.4    n/a        n/a     n/a
 024   top, sign-off (release 1.1)   e404e6a     +25.0    0        +7.0    0          0       4,134 um2
+025   tile, HB cells, sign-off      18cbd3e     +28.9    0        +0.8    0          0       4,434 um2
+025   top, HB cells, sign-off       7ed10fb     +17.4    0        +7.8    0          0       4,055 um2
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============

@@ -113,7 +113,11 @@ Open:
 - Sizes: the tile has 24,767 placed instances against about 25,000, and the top 31,834
   against about 15,000, so the unit sits at 229,970 against about 215,000; the top's hold
   buffers (6,198) and repair and port buffers (5,890) are most of the excess. No function is
-  padded or cut to meet the estimate.
+  padded or cut to meet the estimate. Run 025 (record `runs/025-hold-delay-cells.rst`, not
+  merged) repaired hold after the tree with the kit's HB delay cells at each level: both
+  levels passed every sign-off check but the comparison with the recorded figures, at 23,882
+  and 29,661 placed instances (about 220,700 for the unit), but the tile's hold fell to
+  +0.8 ps, too thin for the flat margin, and no own check ran on it.
 - Known weaknesses: the tile's Liberty views hold no on-chip variation of the tile's own paths
   (the top derates the model's delay arcs, not its check arcs), which the top's view reads
   about 29 ps of setup and 5 ps of hold too well on the lane-0 `snd_valid` paths (run 016);
