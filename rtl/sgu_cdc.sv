@@ -42,6 +42,7 @@ module sgu_cdc (
   logic        pending_load;
   logic [31:0] rules_next;
   logic        rule_hold;
+  logic        power_message;
   logic [31:0] pending_rules;
   logic        rules_clk;
   logic        pending_clk;
@@ -175,10 +176,10 @@ module sgu_cdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_hold <= 1'b0;
-      power_request <= 1'b0;
+      power_message <= 1'b0;
     end else begin
       if (message_taken) begin
-        power_request <= taken_message[32];
+        power_message <= taken_message[32];
       end
       if (pending_load) begin
         rule_hold <= 1'b1;
@@ -187,6 +188,11 @@ module sgu_cdc (
       end
     end
   end
+
+  // a marked message holds the rules until the sequencer is in OFF, so the sequencer sees no
+  // power request while they are held: it powers the tiles down, or aborts a power-up, whatever
+  // power the message carries, and acts on that power request once the held rules have loaded.
+  assign power_request = power_message && !rule_hold;
 
   // core ready
   always_ff @(posedge clk) begin

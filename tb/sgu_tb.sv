@@ -133,6 +133,7 @@ module sgu_tb;
   int vreg_en_falls = 0;
   real vreg_en_rise_ns = 0.0;
   real vreg_en_fall_ns = 0.0;
+  real resend_latency_ns = 0.0;
 
   // scoreboard
   logic [38:0] expected [8][8][8][$];
@@ -1787,6 +1788,100 @@ module sgu_tb;
     reg_expect(ADDRESS_RULES, 32'd0);
   endtask
 
+  // A POWER write of 1 in the first reg_clk cycle after reg_rst_n ends is carried by the marked
+  // resend. The tiles must still power down: from ON through DOWN_DRAIN, and from a power-up
+  // state along its abort path. The held rules load in OFF, the carried request then powers the
+  // tiles up again, and a RULES write once STATUS shows them on must reach every tile. From
+  // UP_WAIT the write of 0 is not needed, since vreg_good is held low, so that case measures the
+  // time from the end of reg_rst_n to the sequencer; the later states are then reached by
+  // raising vreg_good that time ahead, as withdraw_power_up does, and vreg_en must fall as many
+  // cycles after the resend arrives as the abort from that state takes.
+  task automatic resend_carries_power(input string state_name, input int landing, input int expected_down);
+    logic [31:0] data;
+    bit acknowledged;
+    int falls;
+    int wait_count;
+    int down_cycles;
+    real released;
+    real rise_ns;
+
+    start_case($sformatf("reg_rst_n in %s, a POWER write of 1 in the first reg_clk cycle after it, then a RULES write", state_name));
+    wait_quiet(500, "before the rules 04040404");
+    set_rules(32'h0404_0404);
+    if (landing < 0) begin
+      power_on();
+    end else begin
+      wait (regulator.rail === 1'b0);
+      vreg_hold_value = 1'b0;
+      vreg_hold = 1'b1;
+      expect_off = 1'b0;
+      reg_write(ADDRESS_POWER, 32'd1);
+      clk_cycles(40);
+      if (vreg_en !== 1'b1) fail("vreg_en low after a POWER write of 1 was acknowledged");
+    end
+    falls = vreg_en_falls;
+
+    @(posedge reg_clk);
+    #3.0;
+    released = $realtime + REG_RESET_CYCLES * REG_PERIOD_NS;
+    rise_ns = released + resend_latency_ns - landing * period_ns;
+    if (landing > 0 && rise_ns < $realtime + 1.0)
+      fail($sformatf("bench: vreg_good would rise %0.1f ns before the reset", $realtime - rise_ns));
+    fork
+      begin
+        reg_reset_now(REG_RESET_CYCLES);
+        reg_access(1'b1, ADDRESS_POWER, 32'd1, data, acknowledged, TIMING_ANY);
+        if (!acknowledged) fail("POWER write after reg_rst_n not acknowledged");
+      end
+      begin
+        if (landing > 0) begin
+          #(rise_ns - $realtime);
+          if (regulator.rail !== 1'b1) fail("bench: the rail is not up when vreg_good is let rise");
+          vreg_hold = 1'b0;
+        end
+      end
+    join
+    if (landing >= 0) begin
+      wait_count = 0;
+      while (vreg_en_falls == falls) begin
+        @(posedge clk);
+        wait_count++;
+        if (wait_count > 200) fail($sformatf("vreg_en still high 200 cycles after a marked resend in %s", state_name));
+      end
+      if (landing == 0) begin
+        resend_latency_ns = vreg_en_fall_ns - released;
+        $display("marked resend: vreg_en fell %0.1f ns after reg_rst_n ended", resend_latency_ns);
+        vreg_hold = 1'b0;
+      end else begin
+        down_cycles = int'((vreg_en_fall_ns - released - resend_latency_ns) / period_ns);
+        $display("marked resend in %s: vreg_en fell %0d cycles after it reached the sequencer", state_name, down_cycles);
+        if (down_cycles < expected_down || down_cycles > expected_down + 1)
+          fail($sformatf("vreg_en fell %0d cycles after a marked resend reached the sequencer in %s, expected %0d",
+                         down_cycles, state_name, expected_down));
+      end
+    end
+    reg_expect(ADDRESS_POWER, 32'd1);
+    reg_expect(ADDRESS_RULES, 32'd0);
+    take_rules('0);
+
+    wait_status(STATE_MASK, 32'd1, 5000.0, "tiles on after the marked resend");
+    set_rules(32'h8484_8484);
+    reg_expect(ADDRESS_RULES, 32'h8484_8484);
+
+    rule_choice = 4'hF;
+    lane_percent = 100;
+    for (int tile = 0; tile < tile_count; tile++) begin
+      traffic_kind[tile] = TRAFFIC_RANDOM;
+      inject_percent[tile] = 100;
+      ready_percent[tile] = 100;
+      budget[tile] = 4;
+    end
+    wait_quiet(500, "words after the marked resend");
+    for (int tile = 0; tile < tile_count; tile++) traffic_kind[tile] = TRAFFIC_NONE;
+    if (vreg_en_falls == falls) fail($sformatf("the tiles were not powered down after a marked resend in %s", state_name));
+    power_off();
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] rules;
     logic [31:0] data;
@@ -1897,6 +1992,12 @@ module sgu_tb;
     clk_cycles(200);
     wait_quiet(500, "final drain");
     power_off();
+
+    resend_carries_power("ON", -1, 0);
+    resend_carries_power("UP_WAIT", 0, 0);
+    resend_carries_power("UP_RESET", 25, 20);
+    resend_carries_power("UP_RELEASE", 35, 30);
+    resend_carries_power("UP_OPEN", 40, 30);
   endtask
 
   task automatic test_reset_both();

@@ -121,7 +121,7 @@ dict for {name count} $stitched {
 # it. Ending on a slice register (clk) or a message register (reg_clk), which
 # hold unknowns until the first traffic, left scan_out unknown after reset.
 set reset_flops {
-  clk {^(u_power_seq\.|u_cdc\.(ready_count|core_ready|rule_hold|power_request)|status_|sequencer_)}
+  clk {^(u_power_seq\.|u_cdc\.(ready_count|core_ready|rule_hold|power_message)|status_|sequencer_)}
   reg_clk {^(u_regs\.(ack_q|access_state)|u_cdc\.request_reg)}
 }
 proc flop_distance {a b} {
