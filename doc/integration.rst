@@ -85,6 +85,7 @@ Clocks and resets
 
 ``clk`` must be running for every power sequence, and a power-down completes only while the
 clusters keep taking beats from the receive ports, or after the time-out of 1024 cycles.
+``clk`` may stop while no power sequence runs, and a crossing write then waits for it.
 ``reg_clk`` is independent of ``clk``. The minimum reset lengths are in the interface
 description, section Resets. Software must change a rule only while no cluster that uses it is
 sending.

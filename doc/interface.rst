@@ -166,25 +166,32 @@ Bit   Name         Description
 0     on           the sequencer is in ON and the tiles take traffic
 1     busy         the sequencer is in any state but OFF and ON
 2     fault        ``vreg_good`` fell while the tiles were powered
-3     dropped      a power-down closed the clamps while words were still held
+3     dropped      a power-down ended by its time-out, and words may have been lost
 4     good         ``vreg_good`` as synchronized to ``clk``
-5     core_ready   the ``clk`` side is out of reset and has taken the register values
+5     core_ready   the ``clk`` side is out of reset and has acknowledged the port's resend after
+                   the last reset of either side
 31:6  reserved     read 0
 ===== ============ =============================================================================
 
 STATUS bits are synchronized one by one to ``reg_clk`` and lag the ``clk`` side by up to
-three ``reg_clk`` cycles. ``fault`` and ``dropped`` stay set until the next power-up starts.
+three ``reg_clk`` cycles, and ``core_ready`` by up to four. ``reg_rst_n`` also clears the STATUS
+synchronizers, so an access acknowledged before the fifth ``reg_clk`` edge after the reset ends
+reads STATUS as 0. ``fault`` and ``dropped`` stay set until the next power-up starts.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 The register port serves one request at a time, so two requests never meet inside it.
 A write to ``RULES`` or ``POWER`` that arrives while the port is resending its values after
-a reset is acknowledged after the message that carries it. Rules may change only while
-the send ports that use them are idle; the unit does not enforce this. A ``POWER`` write
-that arrives during a power-up or power-down is taken at once, and the sequencer acts on it
-when the sequence in progress reaches ``on`` or ``off`` (see Power sequence). Back-to-back
-writes of 0 and 1 therefore end with the tiles on, after a full power-down.
+a reset is acknowledged after the message that carries it. A resend carries the port's values
+as they stand when its request rises, so a write that arrived earlier is carried by it and
+acknowledged after it. Rules may change only while the send ports that use them are
+idle, and the unit does not enforce this.
+
+A ``POWER`` write that arrives during a power-up or power-down is taken at once. A request off
+during a power-up aborts it as the Power sequence gives, and a request on during a power-down
+is acted on from OFF. Back-to-back writes of 0 and 1 therefore end with the tiles on, after a
+full power-down.
 
 Power sequence
 --------------
@@ -208,7 +215,7 @@ DOWN_VREG      0        stopped    asserted closed 1     ``good`` low
 ============== ======== ========== ======== ====== ===== ================================================
 
 A request off in UP_WAIT goes to DOWN_VREG, in UP_RESET to DOWN_RESET, and in UP_RELEASE or
-UP_OPEN to DOWN_DRAIN. A request on during a power-down is acted on from OFF.
+UP_OPEN to DOWN_DRAIN.
 
 ``drain`` stays asserted from OFF until four cycles after the clamps open, so that a tile's own
 ``snd_ready`` never rises before the clamped port's. A cluster that holds a beat through a
@@ -216,24 +223,30 @@ power-up therefore has it accepted exactly once.
 
 In DOWN_DRAIN the sequencer waits 8 cycles for ``drain`` to reach every ``snd_ready``. It then
 closes the clamps once every tile reports ``idle`` and every output slice is empty, on two
-consecutive cycles. The cluster must take the beats in the output slices for this to happen.
-If that has not happened 1024 cycles after DOWN_DRAIN began, the clamps close anyway and
-``dropped`` is set. Every accepted word is either delivered before the clamps close or counted
-by ``dropped``, and no word is delivered after a later power-up that was accepted before it.
+consecutive cycles. The sequencer sees each tile's ``idle`` register and each output slice's
+empty flag through two registers, the band's and one at the west end. With the 8-cycle wait,
+DOWN_RESET therefore begins 10 cycles after DOWN_DRAIN at the earliest. The cluster must take
+the beats in the output slices for this to happen. If that has not happened 1024 cycles after
+DOWN_DRAIN began, the clamps close anyway and ``dropped`` is set. Outside a fault, every
+accepted word is either delivered before the clamps close or counted by ``dropped``, and no
+word is delivered after a later power-up that was accepted before it.
 
 The regulator must keep VDD_SG valid for at least 10 ns after ``vreg_good`` falls. The fall
 passes two synchronizer flops, the sequencer and the band register before the clamps close,
 which takes up to 4 cycles (3.6 ns), and the rest is margin. A fall of ``good`` in any state
 from UP_RESET to DOWN_CLOCK closes the clamps and asserts tile
-reset on the next edge, sets ``fault`` and the fault lock, and continues from DOWN_RESET. The
-fault lock holds the sequencer in OFF until the next crossing write or resend reaches the
-``clk`` side. A short high pulse on ``good`` in UP_WAIT restarts the count and is not a fault.
+reset on the next edge, sets ``fault`` and the fault lock, and starts DOWN_RESET again with its
+full 16 cycles. The words that the tiles and output slices hold are lost, and ``dropped`` is
+not set. The fault lock holds the sequencer in OFF until the next crossing write or resend
+reaches the ``clk`` side. A short high pulse on ``good`` in UP_WAIT restarts the count and is
+not a fault.
 
-The tiles' clamps, clock gates and ``vreg_en`` follow the sequencer through the registers in
-the band above each tile, one cycle later than the sequencer's own state. In test mode they
-follow ``test_iso`` instead: with ``test_iso`` at 0 the clamps are open, ``vreg_en`` is 1 and
-the tile clocks run; with ``test_iso`` at 1 the clamps are closed, ``vreg_en`` is 0 and the
-tile clocks are stopped, ``scan_en`` included.
+The tiles' clamps and clock gates follow the sequencer through the registers in the band above
+each tile, one cycle later than the sequencer's own state. ``vreg_en`` comes from the
+sequencer's own register and changes with its state. In test mode the clamps, the clock gates
+and ``vreg_en`` follow ``test_iso`` directly, in the same cycle. With ``test_iso`` at 0 the
+clamps are open, ``vreg_en`` is 1 and the tile clocks run. With ``test_iso`` at 1 the clamps are
+closed, ``vreg_en`` is 0 and the tile clocks are stopped, ``scan_en`` included.
 
 While a tile's clamps are closed its ``snd_ready`` and ``rcv_valid`` are 0 and its ``idle``
 and ``scan_out`` read 0 in the top.
@@ -245,18 +258,27 @@ Resets
 Reset         Minimum length    What it does alone
 ============= ================= =================================================================
 ``rst_n``     8 ``clk`` cycles  Clears the ``clk`` side: sequencer to OFF, rules to 0, output
-                                slices emptied. The clamps close in the cycle ``rst_n`` falls.
-                                Words held in the tiles are lost. When it ends, the ``clk`` side
-                                waits 32 cycles and raises ``core_ready``, and the register port
-                                then resends RULES and POWER, so the tiles return to the state
-                                that software last wrote. A crossing write during the reset is
-                                acknowledged after the resend.
+                                slices emptied. The clamps close in the cycle ``rst_n`` falls,
+                                and ``vreg_en`` falls at the first ``clk`` edge after ``rst_n``
+                                asserts. Words held in the tiles are lost. When it ends, the
+                                ``clk`` side waits 32 cycles and raises its internal ready flag,
+                                and the register port then resends RULES and POWER, so the tiles
+                                return to the state that software last wrote. A message on its
+                                way when ``rst_n`` asserts is taken again as soon as the ready
+                                flag rises, before the resend. A crossing write during the reset
+                                is acknowledged after the resend.
 ``reg_rst_n`` 4 ``reg_clk``     Clears the register port: RULES and POWER to 0, any pending
-              cycles            access dropped. ``reg_ack`` falls in the cycle the reset
-                                asserts. When it ends, the port resends its values marked as a
-                                reset. The ``clk`` side then powers the tiles down in the usual
-                                order and keeps the old rules until the sequencer is in OFF, so
-                                that no beat is decoded with the reset rules.
+              cycles            access dropped. ``reg_ack`` falls in the cycle the reset asserts.
+                                A message on its way may still be taken up to one ``reg_clk``
+                                cycle after the reset asserts. When it ends, the port resends its
+                                values marked as a reset. As soon as the ``clk`` side takes the
+                                marked resend, it powers the tiles down in the usual order, as it
+                                would for a POWER write of 0, also when the resend carries
+                                POWER = 1 or a power-up is in progress. It keeps the old rules
+                                until the sequencer is in OFF, so that no beat is decoded with
+                                the reset rules. The held rules load at the first ``clk`` edge in
+                                OFF, and the power request that the resend or a later write
+                                carries is acted on from the next cycle.
 tile rst_n    16 cycles         Generated by the sequencer. Clears every word, pointer and flag
                                 of the tile. ``snd_ready`` falls in the cycle it asserts.
 ============= ================= =================================================================
@@ -265,13 +287,15 @@ The register port's reset synchronizer releases two ``reg_clk`` cycles after ``r
 rises, so the first access after that reset is acknowledged at most two cycles later than
 usual. Both resets may assert together and in any order. ``rst_n`` is synchronized again above each
 tile, and that synchronizer's output, which asserts asynchronously, closes the tile's clamps.
-``reg_ack`` is gated by the register port's reset synchronizer in the same way. No port
-completes a handshake in the cycle in which its reset asserts, and the first access after a
-reset ends is served normally.
+``reg_ack`` is gated by the register port's reset synchronizer in the same way. Outside test
+mode, no port completes a handshake in the cycle in which its reset asserts, and the first
+access after a reset ends is served normally.
 
 Scan
 ----
 
-In test mode the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` directly. Chains start
-and end at ``scan_in`` and ``scan_out``, stay within one domain and one clock, and invert, since
-the kit's scan flip-flops have only an inverted output.
+In test mode the reset synchronizers pass ``rst_n`` and ``reg_rst_n`` directly. ``rst_n`` does
+not close the clamps in test mode, so the tester holds ``snd_valid`` at 0 in the cycle in which
+it asserts ``rst_n``. A beat taken in that cycle would be lost with the tile's words. Chains
+start and end at ``scan_in`` and ``scan_out``, stay within one domain and one clock, and
+invert, since the kit's scan flip-flops have only an inverted output.

@@ -158,9 +158,16 @@ in any phase, because each side's level returns to 0 with its reset and the othe
 for that level.
 
 The register side sends a message after each crossing write, after its own reset ends (with the
-reset mark) and when ``core_ready`` rises. On the ``clk`` side a marked message holds the rules:
-from then on every new rule value waits in a pending register and is applied when the
-sequencer reaches OFF. Any message clears the fault lock.
+reset mark) and when the ``clk`` side's ready flag rises. With the ``clk`` side out of reset,
+the request for the marked resend rises at the fifth ``reg_clk`` edge after ``reg_rst_n`` ends.
+After ``rst_n``, the resend's request rises at the third ``reg_clk`` edge after the ready flag
+rises, or later if a message is still on its way. The ``clk`` side takes a request at the third
+``clk`` edge after it rises, once its ready flag is high.
+
+On the ``clk`` side a marked message holds the rules. From then on every new rule value waits in
+a pending register and is applied when the sequencer reaches OFF. While the rules are held the
+sequencer sees no power request, so it powers the tiles down as the interface description,
+section Resets, gives. Any message clears the fault lock.
 
 Clocking
 --------

@@ -66,7 +66,10 @@ Test                What it covers
                     (``vreg_en`` must fall 0, 20, 30 or 30 cycles after the write arrives),
                     and ``test_iso`` in test mode
 ``reset_core``      ``rst_n`` alone, crossing writes during it, power-up and traffic after it
-``reset_reg``       ``reg_rst_n`` in each cycle of a read and alone, power-up after it
+``reset_reg``       ``reg_rst_n`` in each cycle of a read and alone, power-up after it, and a
+                    ``POWER`` write of 1 carried by the marked resend, from ON and from each
+                    power-up state, with the words after a following ``RULES`` write checked
+                    against the new rules
 ``reset_both``      both resets together from a random start state (also run with seed 2)
 ``backpressure``    four rounds of random traffic with slow receivers on every tile, each
                     drained before the rules change
@@ -80,11 +83,9 @@ delivers a word on the wrong lane, and the message names the rules that gave tha
 (``tests/power/sgu_drain_iso_tb.sv``, in Icarus, outside the sign-off bench), which stops and
 releases the tiles with ``test_iso`` in DOWN_DRAIN, from two cycles before ``drain`` reaches the
 tiles' ``snd_ready`` flip-flops to 20 cycles after, and requires ``snd_ready`` at 0 at every
-``clk`` sample from that arrival until the next ``POWER`` write of 1. It failed on the RTL
-before the band held ``test_iso``: after the stops 2 and 1 cycles early every tile showed
-``snd_ready`` high for one cycle and took a beat, because the clamps opened as ``test_iso`` fell
-while the flip-flops still held their 1. The tile's ``snd_ready`` pin is now gated with
-``drain`` itself, and the testbench passes (7 stops). ``make check-drain-iso-fault`` runs it on
+``clk`` sample from that arrival until the next ``POWER`` write of 1. The clamps open as
+``test_iso`` falls, so the tile's ``snd_ready`` pin is gated with ``drain`` itself and not only
+with the flip-flops that ``drain`` reaches a cycle later. ``make check-drain-iso-fault`` runs it on
 a copy of the RTL with the tile's ``snd_ready`` gated by ``rst_n`` alone and requires it to fail
 (it reports the stops 2 and 1 cycles early).
 
