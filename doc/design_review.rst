@@ -128,9 +128,11 @@ named as runs of the top-level testbench (``sgu_tb``, with its ``+test=`` argume
        rules even if ``drain`` travels with them.
      - high
      - A resend after a register-port reset carries a reset mark. The ``clk`` side then powers
-       the tiles down and keeps the old rules until the sequencer is in OFF.
+       the tiles down, whatever power request the resend carries, and keeps the old rules until
+       the sequencer is in OFF.
      - ``test=reset_reg``, case "reg_rst_n alone in mid-traffic", whose scoreboard expects
-       the old rules
+       the old rules, and the cases "reg_rst_n in ON, a POWER write of 1 in the first reg_clk
+       cycle after it" and in each power-up state
    * - R13
      - The proposed clock trunk hangs the west end's branch on the quarter node of bands 0
        and 1, which then drives about 62 fF against 30 fF at the other quarter nodes. Tiles 0

@@ -94,15 +94,14 @@ Clock at the pin
 ~~~~~~~~~~~~~~~~
 
 ``clk`` enters the top on the north edge between tiles 3 and 4 and drives the trunk's root
-buffer only. In run 024 (release 1.1), the top's registers saw it 467.6 ps after the pin at
-SS, 354.0 ps at TT and 287.9 ps at FF (mean of the port registers), and the registers of both
-levels, flat, 444.2 to 516.7 ps after it at SS (release 1.0, run 017: 550, 414 and 334 ps, and
+buffer only. In run 026 (release 1.2), the top's registers saw it 466.6 ps after the pin at
+SS, 352.5 ps at TT and 286.4 ps at FF (mean of the port registers), and the registers of both
+levels, flat, 448.7 to 507.3 ps after it at SS (release 1.0, run 017: 550, 414 and 334 ps, and
 527 to 599 ps). The unit's timing models count their setup, hold and clock-to-output arcs
 from the ``clk`` pin, so these delays are in them: the chip's tree balances the unit as one
 sink whose port registers sit at those latencies, and the clusters' port registers should see
-the clock at the same time. ``reg_clk`` reaches the register port's flip-flops 124.7 ps after
-its pin at SS and 71.7 ps at FF (measured on run 023, whose netlists and parasitics run 024
-repeats). The source latency at the pin is the chip's; the port budgets below assume the
+the clock at the same time. ``reg_clk`` reaches the register port's flip-flops 124.4 ps after
+its pin at SS and 71.5 ps at FF (mean of its port registers, run 026). The source latency at the pin is the chip's; the port budgets below assume the
 clusters' clock equals the unit's at its port registers.
 
 Clusters
@@ -253,15 +252,15 @@ voltage files of the last sign-off into ``build/handoff/ir``, one picture a net 
 point marked and the tile outlines drawn, and lists the worst point of each net in
 ``worst.txt`` there.
 
-Run 024 (release 1.1) gave at the workload's power (76.6 mW with the tiles
+Run 026 (release 1.2) gave at the workload's power (76.6 mW with the tiles
 at TT):
 
 ======= ======= ============================ ========================================
 Level   Net     Worst drop                   Where
 ======= ======= ============================ ========================================
-top     VDD     6.89 mV, 0.98% (limit 2.1%)  (967.7, 78.6) um, band 7's slice clock
+top     VDD     6.59 mV, 0.94% (limit 2.1%)  (990.2, 80.2) um, band 7's slice clock
 top     VDD_SG  6.88 mV, 0.98% (limit 2.1%)  (216.9, 36.8) um, tile 1's supply pin
-top     VSS     4.62 mV, 0.66% (limit 2.1%)  (833.9, 72.9) um, band 6's register clock
+top     VSS     4.54 mV, 0.65% (limit 2.1%)  (834.5, 72.9) um, band 6's register clock
 tile    VDD     1.76 mV, 0.25% (limit 0.3%)  (80.1, 17.6) um in the tile, a clock leaf
 tile    VSS     1.81 mV, 0.26% (limit 0.3%)  (15.1, 25.9) um in the tile, a level-3
                                              clock buffer

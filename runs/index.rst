@@ -95,4 +95,8 @@ Run   Level and stage               Commit      WNS (ps) TNS (ps) Hold    Overfl
 024   top, sign-off (release 1.1)   e404e6a     +25.0    0        +7.0    0          0       4,134 um2
 025   tile, HB cells, sign-off      18cbd3e     +28.9    0        +0.8    0          0       4,434 um2
 025   top, HB cells, sign-off       7ed10fb     +17.4    0        +7.8    0          0       4,055 um2
+026   tile, sign-off (release 1.2)  3f1f874     +21.4    0        +6.0    0          0       4,481 um2
+026   top, global route (release)   3f1f874     +21.3    0        +9.7    0          n/a     n/a
+026   top, final pass, routed       3f1f874     +45.0    0        +7.7    0          0       n/a
+026   top, sign-off (release 1.2)   3f1f874     +45.0    0        +7.7    0          0       4,155 um2
 ===== ============================= =========== ======== ======== ======= ========== ======= ===============

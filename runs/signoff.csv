@@ -21,16 +21,16 @@ sgu_top,bench_latency_cycles,7
 sgu_top,bench_workload_end_ns,3305.6
 sgu_top,bench_workload_start_ns,578.9
 sgu_top,bench_workload_words_per_cycle,4.231
-sgu_top,cell_area_um2,4134.12
+sgu_top,cell_area_um2,4154.61
 sgu_top,core_area_um2,82249.9
 sgu_top,die_area_um2,83472.7
 sgu_top,excepted_endpoints,476
 sgu_top,exceptions,21
-sgu_top,hold_slack_ns,0.007006
+sgu_top,hold_slack_ns,0.007659
 sgu_top,max_delays_ns,0.909
 sgu_top,period_ns,0.909
-sgu_top,power_mw,76.5554
-sgu_top,setup_slack_ns,0.024977
-sgu_top,synth_cells,19077
+sgu_top,power_mw,76.5581
+sgu_top,setup_slack_ns,0.044968
+sgu_top,synth_cells,19107
 sgu_top,timed_endpoints,54298
-sgu_top,wire_length_um,169026
+sgu_top,wire_length_um,167740

@@ -8,52 +8,63 @@ per-lane deferred queues. The tiles sit on the switchable rail VDD_SG in a 12:1 
 top (`sgu_top`) on VDD, which holds the register port, the power-state sequencer, the
 isolation clamps and a registered output slice per tile. The target is ASAP7 at 1.1 GHz.
 
-**Both levels are signed off, in release 1.1.** Run 024, one `make signoff` of commit
-`e404e6a` (tag `v1.1`) from a clean checkout, gave `SIGNOFF PASS` for the tile (27 passed) and
-the top (29 passed), and every own check passed, flat timing across both levels among them.
-The commits after `e404e6a` change only run records and documents. The top, and so the unit,
-stay over the specification's cell estimates (below, under Status).
+**Both levels are signed off, in release 1.2.** Run 026, one `make signoff` of commit
+`3f1f874` (tag `v1.2`), gave `SIGNOFF PASS` for the tile (27 passed) and the top (29 passed),
+and every own check passed, flat timing across both levels among them. Release 1.2 holds the
+sequencer's power request while a resend after `reg_rst_n` holds the rules (commit `5368cbb`),
+and the commits after `3f1f874` change only run records and documents. The top, and so the
+unit, stay over the specification's cell estimates (below, under Status).
 
 ![Routed top, 1000.5 x 83.4 um: the eight tiles (grey) under the band of output slices, clamps and clock gates, the register port and sequencer at the west end](runs/img/sgu_top_final.png)
 
 ## Targets and results
 
-Every figure is from run 024 (record `runs/024-release.rst`): `make signoff THREADS=8
-SIGNOFF_ARGS="-j 8 --record"` of commit `e404e6a` from a clean checkout, recorded in
-`runs/signoff.csv`. The own checks ran on its netlists within the same command, and the
-hand-off targets after it on the same build folder (`make handoff`: 28 files, `GDS MERGE PASS`;
-`make check-handoff-timing`: 240 figures, largest difference 1.02 ps, `HANDOFF TIMING PASS`).
-Run 024's figures equal to the last digit those of run 023, the last build of the same flow
-(record `runs/022-grouped-tree-signoff.rst`). Release 1.0's figures are in its record,
-`runs/017-release.rst`, and in `runs/017-signoff.csv`.
+Every figure is from run 026 (record `runs/026-release.rst`): `make signoff THREADS=8
+SIGNOFF_ARGS="-j 8 --record"` of commit `3f1f874`, recorded in `runs/signoff.csv`, on a build
+folder that held only the tile, built by make from the same tile sources just before. The own
+checks ran on its netlists within the same command, and the hand-off targets after it on the
+same build folder (`make handoff`: 28 files, `GDS MERGE PASS`; `make check-handoff-timing`: 240
+figures, largest difference 1.24 ps, `HANDOFF TIMING PASS`). The tile's figures equal release
+1.1's (run 024) to the last digit. Release 1.1's figures are in `runs/024-release.rst`, release
+1.0's in `runs/017-release.rst` and `runs/017-signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 0.909 ns at SS, 27 ps uncertainty, 5% OCV | setup +21.4 ps | run 024 |
-| Core clock, top | 0.909 ns at SS, every mode | setup +25.0 ps | run 024 |
-| Hold, every mode, SS to FF | no violation | tile +6.0 ps; top +7.0 ps (removal in the shift modes +13.9 ps) | run 024 |
-| Port skew | within 45 ps of the mean | tile 15.5 ps; top 35.8 ps | run 024 |
-| Clock slew | 60 ps at TT | tile 45.4 ps; top 29.4 ps | run 024 |
-| Clock insertion at SS | about 600 ps at the tiles' registers, 575 ps at the bands' (derived in the specification, section Clocking) | 467.6 ps at the top's port registers (287.9 ps at FF); the tile's tree 187.7 ps; 444.2 to 516.7 ps at the registers of both levels, flat | run 024, `make check-clock-levels` |
+| Core clock, tile | 0.909 ns at SS, 27 ps uncertainty, 5% OCV | setup +21.4 ps | run 026 |
+| Core clock, top | 0.909 ns at SS, every mode | setup +45.0 ps | run 026 |
+| Hold, every mode, SS to FF | no violation | tile +6.0 ps; top +7.7 ps (removal in the shift modes +17.7 ps) | run 026 |
+| Port skew | within 45 ps of the mean | tile 15.5 ps; top 26.1 ps | run 026 |
+| Clock slew | 60 ps at TT | tile 45.4 ps; top 31.9 ps | run 026 |
+| Clock insertion at SS | about 600 ps at the tiles' registers, 575 ps at the bands' (derived in the specification, section Clocking) | 466.6 ps at the top's port registers (286.4 ps at FF); the tile's tree 187.7 ps; 448.7 to 507.3 ps at the registers of both levels, flat | run 026, `make check-clock-levels` |
 | Conflict-free throughput | 8 words per cycle per tile | 8.000 | `sgu_tb`, test=conflict_free |
 | Latency without contention | at most 9 cycles | 7 | `sgu_tb`, test=latency |
-| Tile size | about 25,000 placed instances | 24,767 (21,159 logic, 535 clock, 1,551 hold, 1,522 repair) | run 024 |
-| Top size | about 15,000 of its own | 31,834 (19,085 logic, 661 clock, 6,198 hold, 5,890 repair) | run 024 |
-| Unit size | about 215,000 | 229,970 (8 x 24,767 + 31,834) | run 024 |
-| SLVT share | at most 35% of instances | 0.00% (0 of 229,962 cells) | `make check-vt-share`, run 024 |
-| Static IR drop, tile share | 0.3% | VDD 0.25%, VSS 0.26% | run 024 |
-| Static IR drop, top | 2.1% of 0.7 V per supply | VDD 0.98%, VDD_SG 0.98%, VSS 0.66% (pictures `runs/img/ir_*.png`, `make ir-maps`) | run 024 |
-| Unclamped VDD_SG to VDD crossings | 0 | 0 of 2,480 tile outputs | `make check-crossings`, `make isolation-report` (`runs/024-isolation.txt`), run 024 |
-| Power-cycle simulation on the final netlist | passes | passes (3 off windows, 75,608 words, 0 errors) | `make check-power-cycle`, run 024 |
-| Scan shift through every chain | passes | passes (44 chain runs, 0 findings) | `make check-scan-shift`, run 024 |
-| Flat timing, every mode, SS and FF | no violation | setup +21.4 ps (`func`, SS), hold +7.1 ps (FF, every mode) | `make check-flat-timing`, run 024 |
-| DRC, LVS, routing | clean | clean at both levels | run 024 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | run 024 |
-| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | run 024 |
-| Power with the tiles | none set | 76.6 mW at TT on the workload (tile 8.27 mW) | run 024 |
-| Sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed) | run 024 |
+| Tile size | about 25,000 placed instances | 24,767 (21,159 logic, 535 clock, 1,551 hold, 1,522 repair) | run 026 |
+| Top size | about 15,000 of its own | 32,126 (19,114 logic, 741 clock, 6,394 hold, 5,877 repair) | run 026 |
+| Unit size | about 215,000 | 230,262 (8 x 24,767 + 32,126) | run 026 |
+| SLVT share | at most 35% of instances | 0.00% (0 of 230,254 cells) | `make check-vt-share`, run 026 |
+| Static IR drop, tile share | 0.3% | VDD 0.25%, VSS 0.26% | run 026 |
+| Static IR drop, top | 2.1% of 0.7 V per supply | VDD 0.94%, VDD_SG 0.98%, VSS 0.65% (pictures `runs/img/ir_*.png`, `make ir-maps`) | run 026 |
+| Unclamped VDD_SG to VDD crossings | 0 | 0 of 2,480 tile outputs | `make check-crossings`, `make isolation-report` (`runs/026-isolation.txt`), run 026 |
+| Power-cycle simulation on the final netlist | passes | passes (3 off windows, 75,608 words, 0 errors) | `make check-power-cycle`, run 026 |
+| Scan shift through every chain | passes | passes (44 chain runs, 0 findings) | `make check-scan-shift`, run 026 |
+| Flat timing, every mode, SS and FF | no violation | setup +21.4 ps (`func`, SS), hold +7.7 ps (FF, every mode) | `make check-flat-timing`, run 026 |
+| DRC, LVS, routing | clean | clean at both levels | run 026 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | run 026 |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | run 026 |
+| Power with the tiles | none set | 76.6 mW at TT on the workload (tile 8.27 mW) | run 026 |
+| Sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (27 passed); top `SIGNOFF PASS` (29 passed) | run 026 |
 
 ## Releases
+
+Release 1.2 is commit `3f1f874`, tagged `v1.2`. Run 026 is its `make signoff` (2 h 46 min on 8
+threads, after 30 minutes for the tile; record `runs/026-release.rst`). It signs off the same
+set as release 1.1 below, on both levels and every own check. Against release 1.1 it changes
+one thing in the RTL: the register crossing gives the sequencer no power request while a
+marked resend holds the rules, so that a resend after `reg_rst_n` that carries `POWER` = 1
+still powers the tiles down before the held rules load (design review R12, `test=reset_reg`).
+The tile is the same, and the top was laid out again from synthesis. The documents gained the
+timing of the resend, `vreg_en`, `core_ready` and the STATUS synchronizers, and the meaning of
+`dropped`.
 
 Release 1.1 is commit `e404e6a`, tagged `v1.1`. Run 024 is its one `make signoff` from a clean
 checkout (2 h 37 min on 8 threads; record `runs/024-release.rst`). Signed off: both levels,
@@ -76,11 +87,14 @@ still builds that tree, but on later scripts, so release 1.0 itself is built fro
 
 ## RTL freeze
 
-The RTL was frozen at commit `2f3ed22`. It changed twice since, each time for a reason from a
-report or a failing test: in commit `3d9466b`, for the setup misses of run 007 (the rules pass
-east one band a cycle, and a `RULES` write is acknowledged once tile 7's pin register holds
-them), and in commit `ecb9fed`, for the failing drain test (the tile's `snd_ready` is gated
-with `drain` as well as `rst_n`; design review R18). The outlines that the specification's
+The RTL was frozen at commit `2f3ed22`. It changed three times since, each time for a reason
+from a report or a failing test: in commit `3d9466b`, for the setup misses of run 007 (the rules
+pass east one band a cycle, and a `RULES` write is acknowledged once tile 7's pin register
+holds them), in commit `ecb9fed`, for the failing drain test (the tile's `snd_ready` is gated
+with `drain` as well as `rst_n`; design review R18), and in commit `5368cbb`, for a failing
+reset case (the sequencer sees no power request while a marked resend holds the rules, so a
+resend that carries `POWER` = 1 still powers the tiles down before the held rules load; design
+review R12). The last change is in the top alone. The outlines that the specification's
 utilization gives are:
 
 | Level | Width | Height | Area |
@@ -92,8 +106,8 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Closed: both levels signed off with every own check passing in one clean `make signoff` of
-release 1.1 (run 024; `signoff/pending` is empty), as in release 1.0 before it (run 017). Also
+Closed: both levels signed off with every own check passing in one `make signoff` of release
+1.2 (run 026; `signoff/pending` is empty), as in releases 1.1 (run 024) and 1.0 (run 017). Also
 closed: the specification (`doc/`), the reference model and vectors, the RTL of both levels,
 the testbench with twelve runs, the constraints of every mode, the UPF, the flow to GDS for
 both levels with the top's designed clock trunk, the tile's clock tree through its clock gates
@@ -110,27 +124,33 @@ in clock order (records `runs/018-tile-clock-groups.rst`, `runs/021-grouped-tree
 
 Open:
 
-- Sizes: the tile has 24,767 placed instances against about 25,000, and the top 31,834
-  against about 15,000, so the unit sits at 229,970 against about 215,000; the top's hold
-  buffers (6,198) and repair and port buffers (5,890) are most of the excess. No function is
+- Sizes: the tile has 24,767 placed instances against about 25,000, and the top 32,126 against
+  about 15,000, so the unit sits at 230,262 against about 215,000 (run 026); the top's hold
+  buffers (6,394) and repair and port buffers (5,877) are most of the excess. No function is
   padded or cut to meet the estimate. Run 025 (record `runs/025-hold-delay-cells.rst`, not
-  merged) repaired hold after the tree with the kit's HB delay cells at each level: both
-  levels passed every sign-off check but the comparison with the recorded figures, at 23,882
-  and 29,661 placed instances (about 220,700 for the unit), but the tile's hold fell to
-  +0.8 ps, too thin for the flat margin, and no own check ran on it.
+  merged) repaired hold after the tree with the kit's HB delay cells at each level: both levels
+  passed every sign-off check but the comparison with the recorded figures, at 23,882 and
+  29,661 placed instances (about 220,700 for the unit), but the tile's hold fell to +0.8 ps,
+  too thin for the flat margin, and no own check ran on it.
 - Known weaknesses: the tile's Liberty views hold no on-chip variation of the tile's own paths
   (the top derates the model's delay arcs, not its check arcs), which the top's view reads
-  about 29 ps of setup and 5 ps of hold too well on the lane-0 `snd_valid` paths (run 016);
-  the final pass covers it on the inputs under 35 ps, and `make check-flat-timing` is the check
+  about 29 ps of setup and 5 ps of hold too well on the lane-0 `snd_valid` paths (run 016); the
+  final pass covers it on the inputs under 35 ps, and `make check-flat-timing` is the check
   that shows it. The top's shift-mode stage before the ECO (`flow/top/shift_hold.tcl`) times
   the shift modes with the kit's ICG Liberty, which leaves the registers behind clock gates
-  untimed and picks another port reference register than sign-off; the stage on the final
-  wires (`flow/top/shift_final.tcl`) reads Liberty without that arc condition and repaired the
-  one miss that this left in run 022 (-3.4 ps). The placer does not hold a band's cells in its
+  untimed and picks another port reference register than sign-off; the stage on the final wires
+  (`flow/top/shift_final.tcl`) reads Liberty without that arc condition and repaired the one
+  miss that this left in run 022 (-3.4 ps). The placer does not hold a band's cells in its
   inclusive region (band 3's drained register stood in the channel east of its tile, moved by
   the final pass); the ECO's repairs count no wire on the nets they change (EST-0027), which
   the final pass mends on the extracted wires; the ECO's detailed route stops on DRT-1231 and
-  is started again by make (twice in run 017).
+  is started again by make, up to five sessions a route (twice in run 017, three times in the
+  ECO's route and once in the final pass's in run 026). The top's worst data slew in run 026 is
+  319 ps against the limit of 320, on `place1183/A` in the `rst_n` distribution along the
+  strip. The power-down after a marked resend is tested in UP_RESET, UP_RELEASE and UP_OPEN by
+  timing `vreg_good` ahead of the resend's measured arrival, so the state it lands in is shown
+  only by when `vreg_en` falls (20, 30 and 30 cycles after it, as the abort from each state
+  takes).
 
 ## Tools
 
@@ -156,7 +176,8 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 A stage is built again when the content of its inputs changes, not their dates. On 8 threads,
 in run 024 (a clean checkout) the tile took 30 minutes to GDS and its views and its sign-off
 11 (beside the top's flow); the top took 70 minutes to GDS, and its sign-off and the own checks
-beside it 57: 2 h 37 min for `make signoff`. Run 017 took 2 h 09 min, run 022 2 h 49 min.
+beside it 57: 2 h 37 min for `make signoff`. In run 026 the top took 117 minutes to GDS, with
+four sessions of the ECO's detailed route, and the own checks 49.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 tile's flow through global placement with the floorplan and scan check
