@@ -25,8 +25,8 @@ folder that held only the tile, built by make from the same tile sources just be
 checks ran on its netlists within the same command, and the hand-off targets after it on the
 same build folder (`make handoff`: 28 files, `GDS MERGE PASS`; `make check-handoff-timing`: 240
 figures, largest difference 1.24 ps, `HANDOFF TIMING PASS`). The tile's figures equal release
-1.1's (run 024) to the last digit. Release 1.1's figures are in `runs/024-release.rst`, release
-1.0's in `runs/017-release.rst` and `runs/017-signoff.csv`.
+1.1's (run 024) to the last digit. Release 1.1's figures are in `runs/024-release.rst` and
+`runs/024-signoff.csv`, release 1.0's in `runs/017-release.rst` and `runs/017-signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -183,7 +183,7 @@ four sessions of the ECO's detailed route, and the own checks 49.
 tile's flow through global placement with the floorplan and scan check
 (`scripts/check_floorplan.py`), `signoff run --early` on the tile's placed database and the
 top's synthesized netlist, and the four-state reset simulation. On a clean clone of commit
-`e404e6a` it took 14 minutes on this machine, beside a sign-off run.
+`bf14577` it took 11 minutes on this machine.
 
 Build results go to `build/`, which may be a link to a cache folder; `make` rebuilds
 everything from committed files.
