@@ -175,7 +175,7 @@ Bit   Name         Description
 
 STATUS bits are synchronized one by one to ``reg_clk`` and lag the ``clk`` side by up to
 three ``reg_clk`` cycles, and ``core_ready`` by up to four. ``reg_rst_n`` also clears the STATUS
-synchronizers, so an access acknowledged before the fifth ``reg_clk`` edge after the reset ends
+synchronizers, so an access acknowledged before the sixth ``reg_clk`` edge after the reset ends
 reads STATUS as 0. ``fault`` and ``dropped`` stay set until the next power-up starts.
 
 Requests that meet
